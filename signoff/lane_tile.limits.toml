@@ -1,0 +1,32 @@
+kind = "block"
+kit = "asap7"
+cells = 46000
+
+[limits]
+# static drop at virus power: 3% at 1.25x is 2.4% at 1x, 0.5% of it inside the tile
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# 32 UI per cycle, 34 Gb/s per lane
+[[goal]]
+figure = "bench_ui_per_cycle"
+min = 32
+
+[[goal]]
+figure = "lane_throughput_gbps"
+value = "bench_ui_per_cycle / period_ns"
+min = 34.0

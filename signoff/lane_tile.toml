@@ -1,0 +1,2 @@
+include = "signoff/lane_tile.limits.toml"
+design = "designs/lane_tile.json"
