@@ -95,7 +95,7 @@ bits, and their sign is ``c[i] = +1`` for ``d[i] = 1`` and ``-1`` for ``d[i] = 0
 Indices below 0 refer to the previous word (``d[-1]`` is its UI 31), and index 32
 refers to UI 0 of the next word. Before word 0 every previous decision is 0.
 
-With ``N`` = ``NUM_TAPS`` (2 in this design) and taps ``h[1]`` to ``h[N]``
+With ``N`` = ``NUM_TAPS`` (3 in this design) and taps ``h[1]`` to ``h[N]``
 (signed, -64 to 63), the data decision is
 
 ``d[i] = 1`` if ``x[i] >= T(i)``, where ``T(i) = h[1] c[i-1] + ... + h[N] c[i-N]``.
@@ -378,7 +378,7 @@ addresses read as 0 and ignore writes.
      - ``STATUS``
      - ro
      - 0
-     - ``[0]`` locked, ``[1]`` inversion, ``[3:2]`` sequence of the last lock, ``[5:4]`` state (0 hunt, 1 verify, 2 locked)
+     - ``[0]`` locked, ``[1]`` inversion in use (set when a word fits in hunt), ``[3:2]`` sequence of the last lock, ``[5:4]`` state (0 hunt, 1 verify, 2 locked)
    * - 0x10, 0x11
      - ``UI_LO``, ``UI_HI``
      - ro

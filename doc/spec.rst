@@ -39,9 +39,10 @@ Levels
        BIST
 
 The parameter ``NUM_TAPS`` of ``lane_tile`` sets the number of DFE taps (1 to
-3) and is 2. Every UI is compared with 2^NUM_TAPS data thresholds. The top
-instantiates the tile without overriding it. After the first full synthesis of
-the tile, the value whose cell count lies nearest 23,000 is kept.
+3) and is 3. Every UI is compared with 2^NUM_TAPS data thresholds. The top
+instantiates the tile without overriding it. The first full synthesis of the
+tile gave 10,557, 13,205 and 17,852 cells for one, two and three taps, so
+three taps, nearest to the estimate of 23,000, are kept.
 
 Cells come from the ASAP7 R, L and SL libraries, with SLVT cells at most 25% of
 the cell count. The xp cells are not used. Signals route on M1 to M6 inside
@@ -292,7 +293,7 @@ Two loops are fixed by the function, and no pipelining can shorten them.
 
 The DFE loop is one cycle. The exit state of word ``n`` in the stage 3 register
 selects the decisions and the exit state of word ``n+1`` at the next edge. The
-path is a 2^NUM_TAPS-to-1 select of a NUM_TAPS-bit state (4 to 1 of 2 bits),
+path is a 2^NUM_TAPS-to-1 select of a NUM_TAPS-bit state (8 to 1 of 3 bits),
 followed by the chain of the four column groups. Stage 2 resolves every column
 group for every entry state in advance, so stage 3 holds only the selects.
 
@@ -324,7 +325,9 @@ bus run between the groups.
 Flop estimate
 ~~~~~~~~~~~~~
 
-The flop count sets most of the tile's area. With ``NUM_TAPS`` = 2:
+The flop count sets most of the tile's area. The estimate below was made for
+``NUM_TAPS`` = 2, and the first synthesis gave 2,788 flops for two taps and
+3,462 for three.
 
 .. list-table::
    :header-rows: 1

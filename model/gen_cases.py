@@ -136,7 +136,7 @@ def case_prbs(name, order, code, seed):
 def adapt_stimulus():
     word_count = 500
     bits = prbs_bits(15, word_count * UI_PER_WORD, skip=1000)
-    channel = Channel(cursor=20, post=[8, -4], pre=[2], noise=2, seed=15)
+    channel = Channel(cursor=20, post=[8, -4, 2], pre=[2], noise=2, seed=15)
     return split_words(channel.samples(bits))
 
 
@@ -145,8 +145,9 @@ def adapt_settings(stimulus):
     stimulus.write(CTLE_CFG, 16 << 16 | 160)
     stimulus.write(TAP1, 0)
     stimulus.write(TAP2, 0)
+    stimulus.write(TAP3, 0)
     stimulus.write(LEVEL, 0)
-    stimulus.write(ADAPT_CTRL, 0x1B)
+    stimulus.write(ADAPT_CTRL, 0x1F)
 
 
 def case_adapt_isi():
@@ -158,6 +159,7 @@ def case_adapt_isi():
     state = model.visible_state()
     require(6 <= state.tap(1) <= 10, "adapt_isi: h1 %d" % state.tap(1))
     require(-6 <= state.tap(2) <= -2, "adapt_isi: h2 %d" % state.tap(2))
+    require(0 <= state.tap(3) <= 4, "adapt_isi: h3 %d" % state.tap(3))
     require(17 <= state.data_level() <= 23, "adapt_isi: level %d" % state.data_level())
     require(counted_errors(model) == 0 and model.checked > 0, "adapt_isi: checker")
     return model

@@ -2,7 +2,7 @@ from dataclasses import dataclass, field, replace
 
 from channel import UI_PER_WORD, unpack_word
 
-NUM_TAPS = 2
+NUM_TAPS = 3
 MAX_TAPS = 3
 
 HUNT = 0
