@@ -3,6 +3,7 @@ module lane_regs #(
 ) (
   input  logic                clk,
   input  logic                reset,
+  input  logic                edge_reset,
   input  logic                reg_valid,
   input  logic                reg_write,
   input  logic [5:0]          reg_addr,
@@ -69,7 +70,7 @@ module lane_regs #(
 
   // request registers at the tile edge
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (edge_reset) begin
       request <= 1'b0;
       request_write <= 1'b0;
       request_addr <= '0;

@@ -27,6 +27,7 @@ module lane_tile #(
   localparam int TERMS = NUM_TAPS + 2;
 
   logic                               reset;
+  logic                               port_reset;
   logic                               advance;
   logic                               threshold_load;
   logic [7*STATES-1:0]                data_thresholds;
@@ -74,12 +75,16 @@ module lane_tile #(
   logic [11:0]                        snap_errors;
 
   // reset and word valid at the tile edge
+  // the edge registers take rst_n as it arrives, so that a word or request in
+  // the first cycle after reset is captured while the core reset still ends
+  assign port_reset = !rst_n;
+
   always_ff @(posedge core_clk) begin
-    reset <= !rst_n;
+    reset <= port_reset;
   end
 
   always_ff @(posedge core_clk) begin
-    if (reset)
+    if (port_reset)
       advance <= 1'b0;
     else
       advance <= adc_valid;
@@ -126,7 +131,7 @@ module lane_tile #(
       .WIDTH(6*UIS)
     ) u_adc_in (
       .clk     (core_clk),
-      .reset   (reset),
+      .reset   (port_reset),
       .adc_data(adc_data[6*UIS*g +: 6*UIS]),
       .samples (samples[g])
     );
@@ -273,6 +278,7 @@ module lane_tile #(
   ) u_lane_regs (
     .clk              (core_clk),
     .reset            (reset),
+    .edge_reset       (port_reset),
     .reg_valid        (reg_valid),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
