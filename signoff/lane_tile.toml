@@ -26,7 +26,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "ctle_code*"
 modes = ["func"]
-output_ns = [0.025, 0.445]
+output_ns = [-0.025, 0.445]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -34,7 +34,7 @@ load_ff = 4.0
 name = "*"
 modes = ["func"]
 input_ns = [-0.025, 0.3764]
-output_ns = [0.025, 0.3764]
+output_ns = [-0.025, 0.3764]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -42,7 +42,7 @@ load_ff = 4.0
 name = "*"
 modes = ["shift"]
 input_ns = [-0.025, 4.0]
-output_ns = [0.025, 4.0]
+output_ns = [-0.025, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

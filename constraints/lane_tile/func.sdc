@@ -23,7 +23,8 @@ set adc_inputs [get_ports {adc_data[*] adc_valid}]
 set_input_delay {*}$outside -max 395 $adc_inputs
 set_input_delay {*}$outside -min -25 $adc_inputs
 set_output_delay {*}$outside -max 445 [get_ports {ctle_code[*]}]
-set_output_delay {*}$outside -min 25 [get_ports {ctle_code[*]}]
+# the top's register may be clocked up to 25 ps after the tile's, so outputs must hold that long
+set_output_delay {*}$outside -min -25 [get_ports {ctle_code[*]}]
 
 # north edge, top and scan
 set north_budget [expr {0.4 * $period}]
@@ -32,4 +33,4 @@ set north_outputs [get_ports {reg_rdata[*] snap_record[*] snap_event err_count[*
 set_input_delay {*}$outside -max $north_budget $north_inputs
 set_input_delay {*}$outside -min -25 $north_inputs
 set_output_delay {*}$outside -max $north_budget $north_outputs
-set_output_delay {*}$outside -min 25 $north_outputs
+set_output_delay {*}$outside -min -25 $north_outputs

@@ -26,4 +26,4 @@ set outputs [get_ports {ctle_code[*] reg_rdata[*] snap_record[*] snap_event err_
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min -25 $inputs
 set_output_delay {*}$outside -max $budget $outputs
-set_output_delay {*}$outside -min 25 $outputs
+set_output_delay {*}$outside -min -25 $outputs
