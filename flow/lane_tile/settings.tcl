@@ -27,7 +27,8 @@ set settings(north_east_pins) {scan_out err_locked err_count snap_event snap_rec
 # power grid
 set settings(rail_width) 0.018
 set settings(m5_width) 0.12
-set settings(m5_pitch) 5.4
+# M5 pitch halved from 5.4 um, which left 0.57% of static drop on the M2 rails of the densest rows
+set settings(m5_pitch) 2.7
 set settings(m6_width) 0.288
 set settings(m6_pitch) 5.4
 set settings(tap_distance) 25
