@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--gds", action="append", required=True, help="cell layouts")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--allow-empty", action="append", default=[], metavar="CELL",
+                        help="a macro with no layout, kept as an empty cell of its name")
     args = parser.parse_args()
 
     technology = db.Technology()
@@ -34,8 +36,11 @@ def main():
     # a cell that took its shapes from the LEF alone has no layout in the kit
     empty = [cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index()
              and cell.is_empty() and cell.child_instances() == 0]
-    if empty:
-        sys.exit("gds_merge: no layout for " + ", ".join(sorted(empty)[:10]))
+    missing = [name for name in empty if name not in args.allow_empty]
+    if missing:
+        sys.exit("gds_merge: no layout for " + ", ".join(sorted(missing)[:10]))
+    for name in sorted(set(empty) & set(args.allow_empty)):
+        print(f"gds_merge: {name} has no layout and stays an empty cell")
 
     layout.write(args.out)
     print(f"gds_merge: {layout.cells()} cells, top {args.top}, written to {args.out}")
