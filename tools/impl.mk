@@ -22,6 +22,8 @@ write_reference = $(SYNTHESIS) ref --top $(1) $(addprefix --lib ,$(REFERENCE_LIB
 # place and route; a stage script reads its inputs from FLOW_* in the environment
 LAYOUT = laypnr
 LAYOUT_THREADS ?= 8
+# commands of this router that stage scripts reach through procs of their own
+export FLOW_TOOL_HOOKS := tools/layout/hooks.tcl
 # $(call layout,SCRIPT,LOG)
 layout = $(LAYOUT) -exit $(1) > $(2) 2>&1
 # log lines that fail a stage: a constraint that matched nothing, or an error that the script let pass
