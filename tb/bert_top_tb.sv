@@ -152,8 +152,11 @@ module bert_top_tb;
         entry = lane_queue[lane].pop_front();
         adc_valid[lane] <= entry.valid;
         adc_data[192 * lane +: 192] <= entry.data;
-        if (entry.valid)
+        if (entry.valid) begin
           lane_words[lane] <= lane_words[lane] + 1;
+          if (lane_tracking[lane])
+            lane_word_accepted(lane);
+        end
       end
       else if (stream_random) begin
         adc_valid[lane] <= 1'($urandom());
@@ -163,6 +166,33 @@ module bert_top_tb;
         adc_valid[lane] <= 1'b0;
         adc_data[192 * lane +: 192] <= '0;
       end
+    end
+  end
+
+  // lanes against the model: ctle_code word by word, err_count summed as words finish
+
+  bit lane_tracking [8];
+  int lane_accepted [8];
+  longint code_due_cycle [8][$];
+  int code_due_value [8][$];
+  bit code_known [8];
+  int code_now [8];
+  longint expected_total = 0;
+
+  always @(negedge core_clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (code_due_cycle[lane].size() > 0 && code_due_cycle[lane][0] <= core_cycle) begin
+        if (code_due_cycle[lane][0] < core_cycle)
+          fail($sformatf("lane %0d: ctle_code result of cycle %0d not checked", lane, code_due_cycle[lane][0]));
+        code_now[lane] = code_due_value[lane].pop_front();
+        void'(code_due_cycle[lane].pop_front());
+        code_known[lane] = 1'b1;
+        if (ctle_code[4 * lane +: 4] !== code_now[lane][3:0])
+          fail($sformatf("lane %0d: ctle_code %0d, expected %0d", lane, ctle_code[4 * lane +: 4], code_now[lane]));
+      end
+      else if (lane_tracking[lane] && code_known[lane] && ctle_code[4 * lane +: 4] !== code_now[lane][3:0])
+        fail($sformatf("lane %0d: ctle_code %0d between results, expected %0d", lane, ctle_code[4 * lane +: 4],
+                       code_now[lane]));
     end
   end
 
@@ -459,30 +489,75 @@ module bert_top_tb;
     return 1'b1;
   endfunction
 
+  lane_case_t lane_model [8];
+
+  // word n of a lane finishes when word n+5 is at the pins, and shows two cycles later
+  function automatic void lane_word_accepted(int lane);
+    int word;
+    word = lane_accepted[lane];
+    lane_accepted[lane] = word + 1;
+    if (word < 5)
+      return;
+    if (lane_model[lane].code.exists(word - 5)) begin
+      code_due_cycle[lane].push_back(core_cycle + 2);
+      code_due_value[lane].push_back(lane_model[lane].code[word - 5]);
+    end
+    else
+      fail($sformatf("lane %0d: no c line for finished word %0d", lane, word - 5));
+    if (lane_model[lane].errors.exists(word - 5))
+      expected_total += lane_model[lane].errors[word - 5];
+    else
+      fail($sformatf("lane %0d: no e line for finished word %0d", lane, word - 5));
+  endfunction
+
+  // the lane must be fresh from reset, with no word accepted
+  function automatic void track_lane(int lane, ref lane_case_t lane_case);
+    lane_model[lane] = lane_case;
+    lane_accepted[lane] = 0;
+    code_due_cycle[lane].delete();
+    code_due_value[lane].delete();
+    code_now[lane] = 8;
+    code_known[lane] = 1'b1;
+    lane_tracking[lane] = 1'b1;
+  endfunction
+
+  // err_locked of the last word whose state change is visible
+  function automatic int lane_lock(int lane);
+    int word;
+    word = lane_accepted[lane] - 4;
+    if (word < 0)
+      return 0;
+    if (!lane_model[lane].lock.exists(word)) begin
+      fail($sformatf("lane %0d: no k line for word %0d", lane, word));
+      return 0;
+    end
+    return lane_model[lane].lock[word];
+  endfunction
+
+  function automatic void untrack_lanes(string name);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (code_due_cycle[lane].size() != 0)
+        fail($sformatf("%s: lane %0d has ctle_code results still due", name, lane));
+      lane_tracking[lane] = 1'b0;
+    end
+  endfunction
+
   // case writes go over APB while the lane is idle
-  task automatic play_lane_case(int lane, string name, output int error_sum, output int last_code,
-                                output int last_lock);
+  task automatic play_lane_case(int lane, string name);
     lane_case_t lane_case;
-    int accepted;
-    error_sum = 0;
-    last_code = -1;
-    last_lock = -1;
     if (!load_lane_case(name, lane_case))
       return;
-    accepted = 0;
+    track_lane(lane, lane_case);
     foreach (lane_case.operations[index]) begin
       operation_t operation;
       operation = lane_case.operations[index];
       case (operation.kind)
         "w": begin
           wait_lane(lane);
+          code_known[lane] = 1'b0;
           apb_write(lane_address(lane, operation.address), operation.value);
         end
-        "d": begin
-          push_word(lane, operation.valid, operation.data);
-          if (operation.valid)
-            accepted++;
-        end
+        "d": push_word(lane, operation.valid, operation.data);
         "i": push_idle(lane, operation.count);
         default: ;
       endcase
@@ -493,12 +568,43 @@ module bert_top_tb;
     foreach (lane_case.registers[index])
       apb_expect(lane_address(lane, lane_case.registers[index].address), lane_case.registers[index].value,
                  $sformatf("lane %0d %s", lane, name));
-    foreach (lane_case.errors[word])
-      error_sum += lane_case.errors[word];
-    if (accepted > 5)
-      last_code = lane_case.code.exists(accepted - 6) ? lane_case.code[accepted - 6] : -1;
-    if (accepted > 3)
-      last_lock = lane_case.lock.exists(accepted - 4) ? lane_case.lock[accepted - 4] : -1;
+  endtask
+
+  // eight cases at once from a core reset; LOCK_SUMMARY and ERR_TOTAL against the model at the end
+  string round_names [8];
+
+  task automatic play_round(string title);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] summary;
+    int failures_before;
+    failures_before = failures;
+    reset_both();
+    apb_write(ERR_CMD, 1);
+    expected_total = 0;
+    fork
+      play_lane_case(0, round_names[0]);
+      play_lane_case(1, round_names[1]);
+      play_lane_case(2, round_names[2]);
+      play_lane_case(3, round_names[3]);
+      play_lane_case(4, round_names[4]);
+      play_lane_case(5, round_names[5]);
+      play_lane_case(6, round_names[6]);
+      play_lane_case(7, round_names[7]);
+    join
+    core_cycles(8);
+    summary = 0;
+    for (int lane = 0; lane < 8; lane++)
+      summary[lane] = lane_lock(lane) != 0;
+    apb_expect(LOCK_SUMMARY, summary, {title, " LOCK_SUMMARY"});
+    apb_read(ERR_TOTAL_LO, low);
+    apb_read(ERR_TOTAL_HI, high);
+    if ({high[15:0], low} !== 48'(expected_total))
+      fail($sformatf("%s: ERR_TOTAL %0d, finished words hold %0d errors", title, {high[15:0], low}, expected_total));
+    untrack_lanes(title);
+    check(failures == failures_before, $sformatf("%s: %s %s %s %s %s %s %s %s against the model", title,
+          round_names[0], round_names[1], round_names[2], round_names[3], round_names[4], round_names[5],
+          round_names[6], round_names[7]));
   endtask
 
   // snapshot memory
@@ -578,6 +684,10 @@ module bert_top_tb;
     foreach (virus.operations[index])
       if (virus.operations[index].valid)
         words.push_back(virus.operations[index].data);
+    if (words.size() < 96 + 256) begin
+      fail($sformatf("virus case holds %0d words", words.size()));
+      return;
+    end
 
     foreach (virus.operations[index])
       if (virus.operations[index].kind == "w")
@@ -587,10 +697,14 @@ module bert_top_tb;
     apb_write(TICK_DIV, 0);
     apb_write(SNAP_CTRL, 3);
 
-    // warm-up, each lane at its own place in the stream
-    for (int lane = 0; lane < 8; lane++)
+    // warm-up, each lane three cycles behind the one before, every lane against the model
+    expected_total = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      track_lane(lane, virus);
+      push_idle(lane, 3 * lane);
       for (int index = 0; index < 96; index++)
-        push_word(lane, 1'b1, words[(index + 97 * lane) % words.size()]);
+        push_word(lane, 1'b1, words[index]);
+    end
     wait_lanes();
     for (int lane = 0; lane < 8; lane++) begin
       apb_write(lane_address(lane, CMD), 32'h1);
@@ -602,7 +716,7 @@ module bert_top_tb;
     // measuring window of 256 cycles, every lane valid in every cycle
     for (int lane = 0; lane < 8; lane++)
       for (int index = 96; index < 96 + 256; index++)
-        push_word(lane, 1'b1, words[(index + 97 * lane) % words.size()]);
+        push_word(lane, 1'b1, words[index]);
     @(posedge core_clk);
     window_start = $realtime;
     wait_lanes();
@@ -627,9 +741,17 @@ module bert_top_tb;
 
     apb_read(LOCK_SUMMARY, low);
     check(low[7:0] == 8'hFF, "every lane stays locked in the virus");
+    high = 0;
+    for (int lane = 0; lane < 8; lane++)
+      high[lane] = lane_lock(lane) != 0;
+    if (low !== high)
+      fail($sformatf("LOCK_SUMMARY %h, model %h", low, high));
     apb_read(ERR_TOTAL_LO, low);
     apb_read(ERR_TOTAL_HI, high);
-    check({high, low} != 0, "virus errors reach ERR_TOTAL");
+    check(expected_total != 0 && {high[15:0], low} === 48'(expected_total),
+          $sformatf("virus errors reach ERR_TOTAL (%0d, model %0d)", {high[15:0], low}, expected_total));
+    untrack_lanes("virus");
+    check(failures == 0, "ctle_code of every lane follows the model in the virus");
     apb_read(SNAP_STATUS, low);
     check(low[3:0] == 4'hF, "snapshots at interval 2 wrap every SRAM");
     apb_write(SNAP_CTRL, 0);
@@ -638,12 +760,6 @@ module bert_top_tb;
   task automatic run_lanes();
     logic [31:0] seen;
     int failures_before;
-    int errors_a;
-    int errors_b;
-    int code_a;
-    int code_b;
-    int lock_a;
-    int lock_b;
     logic [31:0] low;
     logic [31:0] high;
     int unlisted [7] = '{'h002C, 'h00FC, 'h0900, 'h1010, 'h10FC, 'h2000, 'h7FFC};
@@ -686,43 +802,103 @@ module bert_top_tb;
     apb_write(BIST_BG, 0);
     check(failures == failures_before, "global registers keep their fields, ro and unlisted ignore writes");
 
-    // every lane decodes its own registers
+    // every address of every lane, at reset and then with a pattern of its own
     failures_before = failures;
-    for (int lane = 0; lane < 8; lane++) begin
-      apb_write(lane_address(lane, MU), 32'h0000_0000 | (lane << 8) | (15 - lane));
-      apb_write(lane_address(lane, CTLE_CFG), 32'h1234_0000 + lane);
-    end
-    for (int lane = 0; lane < 8; lane++) begin
-      apb_expect(lane_address(lane, MU), (lane << 8) | (15 - lane), $sformatf("lane %0d MU", lane));
-      apb_expect(lane_address(lane, CTLE_CFG), 32'h1234_0000 + lane, $sformatf("lane %0d CTLE_CFG", lane));
-      apb_expect(lane_address(lane, CHK_CTRL), 3, $sformatf("lane %0d CHK_CTRL", lane));
-      apb_expect(lane_address(lane, LOL_CFG), 32'h0010_0000, $sformatf("lane %0d LOL_CFG", lane));
-      apb_expect(lane_address(lane, 'h03), 0, $sformatf("lane %0d unlisted", lane));
-      apb_expect(lane_address(lane, 'h3F), 0, $sformatf("lane %0d unlisted", lane));
-      apb_write(lane_address(lane, MU), 0);
-      apb_write(lane_address(lane, CTLE_CFG), 0);
-    end
-    check(failures == failures_before, "lane registers of all eight lanes through APB");
+    for (int lane = 0; lane < 8; lane++)
+      for (int address = 0; address < 64; address++)
+        apb_expect(lane_address(lane, address), lane_reset_value(address),
+                   $sformatf("lane %0d register %02h at reset", lane, address));
+    check(failures == failures_before, "every lane register of all eight lanes reads its reset value");
 
-    // two lanes against the model at once, the others idle
     failures_before = failures;
-    fork
-      play_lane_case(5, "adapt_isi", errors_a, code_a, lock_a);
-      begin
-        core_cycles(3);
-        play_lane_case(2, "prbs7", errors_b, code_b, lock_b);
-      end
-    join
-    check(failures == failures_before, "lanes 5 (adapt_isi) and 2 (prbs7) read the model's registers through APB");
-    check(ctle_code[23:20] == code_a[3:0] && ctle_code[11:8] == code_b[3:0], "ctle_code pins of lanes 5 and 2");
-    apb_read(LOCK_SUMMARY, seen);
-    check(seen == ((lock_a << 5) | (lock_b << 2)), $sformatf("LOCK_SUMMARY %h", seen));
-    apb_read(ERR_TOTAL_LO, low);
-    apb_read(ERR_TOTAL_HI, high);
-    check({high, low} == errors_a + errors_b, $sformatf("ERR_TOTAL %0d is the sum of finished words' errors", {high, low}));
+    for (int lane = 0; lane < 8; lane++)
+      for (int address = 0; address < 11; address++)
+        apb_write(lane_address(lane, address), lane_pattern(lane, address));
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int address = 0; address < 32; address++)
+        apb_expect(lane_address(lane, address), lane_pattern(lane, address) & lane_rw_mask(address),
+                   $sformatf("lane %0d register %02h", lane, address));
+      if (ctle_code[4 * lane +: 4] !== lane_pattern(lane, CTLE_CODE) % 16)
+        fail($sformatf("lane %0d: ctle_code %0d after a CTLE_CODE write", lane, ctle_code[4 * lane +: 4]));
+    end
+    check(failures == failures_before, "every lane register of all eight lanes holds its own value");
+
+    // every lane against the model, each case in two lanes
+    round_names = '{"adapt_isi", "prbs7", "lol", "prbs15", "adapt_isi", "inverted", "prbs31", "load_error"};
+    play_round("first round");
+    round_names = '{"inverted", "adapt_isi", "ctle", "adapt_isi", "lol", "prbs15", "prbs7", "dead"};
+    play_round("second round");
     apb_write(ERR_CMD, 1);
     apb_read(ERR_TOTAL_LO, low);
     check(low == 0, "ERR_CMD clears the total");
+
+    relock_events();
+  endtask
+
+  function automatic logic [31:0] lane_reset_value(int address);
+    case (address)
+      CTLE_CODE: return 32'd8;
+      CHK_CTRL: return 32'd3;
+      LOL_CFG: return 32'h0010_0000;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] lane_rw_mask(int address);
+    case (address)
+      'h00: return 32'h0000_001F;
+      MU: return 32'h0000_0F0F;
+      CTLE_CFG: return 32'hFFFF_FFFF;
+      TAP1, TAP2, 'h06, LEVEL: return 32'h0000_007F;
+      CTLE_CODE: return 32'h0000_000F;
+      CHK_CTRL: return 32'h0000_0003;
+      LOL_CFG: return 32'hFFFF_00FF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] lane_pattern(int lane, int address);
+    return 32'h6D2B_79F5 ^ (32'h0104_2011 * (8 * lane + address + 1));
+  endfunction
+
+  // relock in every lane, the lanes 40 cycles apart so that no events merge; a capture follows
+  // only a lock on a sequence or inversion other than the last one
+  task automatic relock_events();
+    int sequences [6] = '{0, 0, 0, 1, 1, 2};
+    bit inversions [6] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0};
+    int changes [6] = '{1, 0, 1, 1, 0, 1};
+    int captures;
+    int failures_before;
+    failures_before = failures;
+    reset_both();
+    apb_write(SNAP_CTRL, 1);
+    captures = 0;
+    for (int phase = 0; phase < 6; phase++) begin
+      // a gap after every word, and a phase of its own, keep the lock cycles apart from the load
+      for (int lane = 0; lane < 8; lane++) begin
+        push_idle(lane, 40 * lane + phase % 2);
+        repeat (12) begin
+          push_word(lane, 1'b1, prbs_word(lane, sequences[phase], inversions[phase]));
+          push_idle(lane, 1);
+        end
+        // the checker takes the last three words after the resync, so they are refused
+        repeat (3)
+          push_word(lane, 1'b1, {32{-6'sd24}});
+      end
+      wait_lanes();
+      core_cycles(20);
+      captures += 8 * changes[phase];
+      apb_expect(LOCK_SUMMARY, 32'hFF, $sformatf("relock phase %0d", phase));
+      apb_expect(SNAP_WPTR, {4{8'(2 * captures)}}, $sformatf("relock phase %0d captures", phase));
+      if (phase < 5)
+        for (int lane = 0; lane < 8; lane++)
+          apb_write(lane_address(lane, CMD), 32'h4);
+    end
+    core_cycles(20);
+    apb_expect(SNAP_MERGED, 0, "relock events");
+    apb_expect(SNAP_WPTR, 32'h4040_4040, "relock captures");
+    apb_write(SNAP_CTRL, 0);
+    check(failures == failures_before, "snap_event in every lane on a new sequence or inversion only");
   endtask
 
   // lanes in each group start together; returns after the streams

@@ -675,6 +675,23 @@ module lane_tile_tb;
     play_case("prbs31");
     play_case("inverted");
     play_case("load_error");
+    fit_positions();
+
+    // eight errors in every checked word, rotating so that every UI meets every class
+    begin
+      int failures_before;
+      failures_before = failures;
+      reset_tile();
+      idle(2);
+      prbs_seed(32'h7E57_C1A5);
+      for (int word = 0; word < 160; word++)
+        send_word(prbs_word(0, 1'b0, word >= 3 && word < 155 ? 32'h1111_1111 << (word % 4) : 32'h0, 1'b1));
+      idle(10);
+      write_reg(CMD, 32'h1);
+      idle(3);
+      expect_counters("class sweep", 160 * 32, 152 * 32, 152 * 8, 1'b1);
+      check(failures == failures_before, "errors in every UI and pattern class counted in their class");
+    end
 
     // own streams in automatic mode, each with injected errors
     for (int polynomial = 0; polynomial < 3; polynomial++)
@@ -754,7 +771,156 @@ module lane_tile_tb;
     prbs_stream(0, 1'b0, 12, error_words, 32'h0);
     sample();
     check(err_locked === 1'b1, "lock again after loss of lock");
+
+    window_after_relock();
+    relock_pulses();
   endtask
+
+  function automatic logic [31:0] error_flips(int count);
+    return ((32'h1 << count) - 1) << 3;
+  endfunction
+
+  task automatic junk_words(int count);
+    repeat (count) send_word({6{$urandom()}});
+  endtask
+
+  task automatic dead_words(int count);
+    repeat (count) send_word({32{-6'sd24}});
+  endtask
+
+  task automatic errored_word(int polynomial, int count);
+    send_word(prbs_word(polynomial, 1'b0, error_flips(count), 1'b0));
+  endtask
+
+  // the window starts empty at every lock: neither hunt nor verify words nor the window before a
+  // resync or a loss of lock count toward it
+  task automatic window_after_relock();
+    int failures_before;
+    int pulses;
+    logic [31:0] seen;
+    failures_before = failures;
+    reset_tile();
+    idle(2);
+    write_reg(LOL_CFG, 32'h0006_0003);
+    prbs_seed(32'h3C5A_0F96);
+    pulses = snap_pulses;
+    repeat (5)
+      errored_word(0, 0);
+    errored_word(0, 5);
+    dead_words(3);
+    write_reg(CMD, 32'h4);
+
+    // hunt on junk, then a verify word with errors, then relock; the dead word keeps the fits
+    // of the resumed stream independent of the junk
+    junk_words(4);
+    dead_words(1);
+    repeat (2)
+      errored_word(0, 0);
+    errored_word(0, 2);
+    repeat (3)
+      errored_word(0, 0);
+
+    // four and three errors on either side of a window boundary, then the threshold in one word
+    repeat (2)
+      errored_word(0, 0);
+    errored_word(0, 4);
+    errored_word(0, 3);
+    repeat (3)
+      errored_word(0, 0);
+    errored_word(0, 6);
+    repeat (4)
+      errored_word(0, 0);
+    sample();
+    check(err_locked === 1'b1, "lock held across a window boundary after a resync and relock");
+
+    // loss of lock, hunt on junk, relock, and the threshold in the first locked word
+    errored_word(0, 7);
+    junk_words(4);
+    dead_words(1);
+    repeat (3)
+      errored_word(0, 0);
+    errored_word(0, 6);
+    repeat (5)
+      errored_word(0, 0);
+    idle(10);
+    write_reg(CMD, 32'h1);
+    idle(3);
+    expect_reg(STATUS, 32'h21, "relock after loss of lock STATUS");
+    expect_reg(ERRORS_LO, 5 + 4 + 3 + 6 + 7 + 6, "relock ERRORS_LO");
+    check(snap_pulses - pulses == 1, $sformatf("one snap_event for relocks on one sequence (%0d)", snap_pulses - pulses));
+    check(failures == failures_before, "loss-of-lock window starts empty at every lock");
+  endtask
+
+  // snap_event at a lock on a sequence or inversion other than the last lock's
+  task automatic relock_pulses();
+    int sequences [7] = '{0, 0, 0, 1, 1, 1, 2};
+    bit inversions [7] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0};
+    bit changes [7] = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1};
+    int pulses;
+    int failures_before;
+    failures_before = failures;
+    reset_tile();
+    idle(2);
+    prbs_seed(32'h0BAD_CAFE);
+    for (int phase = 0; phase < 7; phase++) begin
+      pulses = snap_pulses;
+      // a gap after every word, and a phase of its own, keep the lock cycles apart from the load
+      idle(phase % 2);
+      repeat (10) begin
+        send_word(prbs_word(sequences[phase], inversions[phase], 32'h0, 1'b0));
+        idle(1);
+      end
+      // the checker takes the last three words after the resync, so they are refused
+      dead_words(3);
+      sample();
+      if (err_locked !== 1'b1)
+        fail($sformatf("relock phase %0d: no lock", phase));
+      if (snap_pulses - pulses != changes[phase])
+        fail($sformatf("relock phase %0d: %0d snap_event pulses, expected %0d", phase, snap_pulses - pulses,
+                       changes[phase]));
+      write_reg(CMD, 32'h4);
+      idle(3);
+    end
+    check(failures == failures_before, "snap_event on a relock with a new sequence or inversion only");
+  endtask
+
+  // a word one residue bit short of a fit is refused, in every position and for both inversions
+  task automatic fit_positions();
+    int long_tap [3] = '{7, 15, 31};
+    int short_tap [3] = '{6, 14, 28};
+    logic [63:0] joined;
+    logic [31:0] residue;
+    logic [31:0] seen;
+    int failures_before;
+    failures_before = failures;
+    reset_tile();
+    idle(2);
+    for (int polynomial = 0; polynomial < 3; polynomial++)
+      for (int inverted = 0; inverted < 2; inverted++)
+        for (int position = -1; position < 32; position++) begin
+          joined = {32'h0, $urandom()};
+          residue = inverted ? 32'hFFFF_FFFF : 32'h0;
+          if (position >= 0)
+            residue[position] = !residue[position];
+          for (int ui = 0; ui < 32; ui++)
+            joined[32 + ui] = residue[ui] ^ joined[32 + ui - long_tap[polynomial]] ^ joined[32 + ui - short_tap[polynomial]];
+          send_word(samples_of(joined[31:0]));
+          send_word(samples_of(joined[63:32]));
+          dead_words(3);
+          idle(2);
+          read_reg(STATUS, seen);
+          if (seen[5:4] !== (position < 0 ? 2'd1 : 2'd0))
+            fail($sformatf("PRBS%0d residue %h: state %0d", long_tap[polynomial], residue, seen[5:4]));
+        end
+    check(failures == failures_before, "hunt fits only a word whose residue is all 0 or all 1, in every position");
+  endtask
+
+  function automatic logic [191:0] samples_of(logic [31:0] bits);
+    logic [191:0] data;
+    for (int ui = 0; ui < 32; ui++)
+      data[6 * ui +: 6] = bits[ui] ? 6'sd24 : -6'sd24;
+    return data;
+  endfunction
 
   task automatic run_regs();
     logic [31:0] patterns [4];
