@@ -60,5 +60,6 @@ set settings(slvt_share) 0.25
 
 # routing
 set settings(layer_adjustment) 0.25
+set settings(pin_row_keepout) 0.6
 set settings(routed_setup_margin) 5
 set settings(routed_hold_margin) 3

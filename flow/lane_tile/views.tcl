@@ -17,6 +17,12 @@ set views $::env(FLOW_VIEWS)
 file mkdir $views
 write_timing_model -library_name $::env(FLOW_LEVEL)_[string tolower $corner] $views/$::env(FLOW_LEVEL)_[string tolower $corner].lib
 if {$corner eq "TT"} {
+    # the pin-row keep-outs guided the tile's own router only; the top routes over them to the pins
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
     write_abstract_lef $views/$::env(FLOW_LEVEL).lef
     write_verilog $views/$::env(FLOW_LEVEL).v
     write_sdc $views/$::env(FLOW_LEVEL).sdc
