@@ -86,11 +86,20 @@ check whose inputs exist and names the ones it left out.
      - static IR drop
      - ``check-ir-maps``
 
-Clock arrivals are the late arrivals of the rising edge at the clock pin of each
-register, with the derates of the mode's constraints. SRAM clock pins are left
-out, as sign-off leaves them out of its own skew figure. The flat run reads the
-final netlist and the parasitics of each level from its sign-off run, the tile's
-once for each of its eight instances.
+The flat run reads the final netlist and the parasitics of each level, the
+tile's once for each of its eight instances, and then each mode's sign-off
+constraints with the clock tree taken as built. Port delays therefore refer to
+the register nearest the mean clock arrival, as at sign-off. Because the tiles
+are macros at the top's sign-off, that register is chosen among the top's own
+registers. A driver whose net has loads but no extracted wires fails the run.
+
+Clock arrivals are taken midway between the early and late arrival of the
+rising edge at the clock pin of each register, with the derates of the mode's
+constraints. SRAM clock pins are left out, as sign-off leaves them out of its
+own skew figure. The tile to top skew and the mean offset compare the tiles with
+the top registers below the same clock root as the tiles. In ``shift`` the APB
+flops hang on the APB root and meet the tiles' chains only through a lockup
+latch, so they are listed but not compared.
 
 The control outputs of the reset check are ``ctle_code``, ``err_count``,
 ``err_locked``, ``snap_event`` and ``reg_rdata`` of the tile, and ``ctle_code``,
@@ -104,8 +113,77 @@ an inversion for each inverter and each flop that drives the chain from ``QN``.
 It fails where a net feeds more than one chain element or a chain ends short
 of its output.
 
-The layouts default to the latest stage under ``build/lane_tile`` and
-``build/bert_top``. Another can be given with ``CHECK_TILE_DEF``,
-``CHECK_TOP_DEF``, ``CHECK_TILE_NETLIST`` and ``CHECK_TOP_NETLIST``. For maps
-that are compared before and after a fix, ``IR_MAP_RUNS`` selects the runs and
+Each level's inputs are taken from its sign-off run (``TILE_SIGNOFF_RUN``,
+``TOP_SIGNOFF_RUN``, by default ``build/signoff/lane_tile`` and
+``build/signoff/bert_top``), from its ``layout`` and ``parasitics`` folders.
+Until the top's run exists, the top's DEF, netlist and parasitics come from the
+end of its flow under ``build/bert_top``. Another input can be given with
+``CHECK_TILE_DEF``, ``CHECK_TOP_DEF``, ``CHECK_TILE_NETLIST``,
+``CHECK_TOP_NETLIST``, ``CHECK_TILE_SPEF`` and ``CHECK_TOP_SPEF``; a parasitics
+folder holds one file a corner (``SS.spef``, ``FF.spef``). For maps that are
+compared before and after a fix, ``IR_MAP_RUNS`` selects the runs and
 ``IR_MAP_SCALE_MV`` gives both maps the same colour scale.
+
+Results
+-------
+
+The table gives the last run of each check. Every check ran on the sign-off
+outputs of both levels (``layout``, ``parasitics`` and ``ir`` of each run), and
+the top's netlist was linked with the tile's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - result
+     - input
+   * - layout targets
+     - tile
+     - pass: utilization 67.4%, SLVT 10.1%, 333 pins on their edges, 21,326 routed nets within M1 to M6, supply pins on M6
+     - routed DEF
+   * - layout targets
+     - top
+     - pass: SLVT 1.2%, channels 9.77 um and empty, SRAMs placed as planned, 1,703 pins on their edges, 21,502 routed nets within M1 to M7, bumps at 50 um in a checkerboard
+     - routed DEF
+   * - reset state
+     - tile
+     - pass on RTL and netlist, 44 control bits for 400 cycles
+     - RTL, final netlist
+   * - reset state
+     - top
+     - pass on RTL and netlist, 36 control bits for 400 cycles
+     - RTL, final netlists
+   * - scan shift
+     - tile
+     - pass: 4 chains of 868 flops
+     - final netlist
+   * - scan shift
+     - top
+     - pass: 16 chains of 1,981 to 2,107 flops, each through two tile chains and one lockup latch
+     - final netlists
+   * - flat slack
+     - both
+     - pass in ``func``, ``bist`` and ``shift`` at SS and FF: worst setup +39.0 ps (SS), worst hold +0.3 ps (``shift``, FF), +5.9 ps in ``func``
+     - final netlists and parasitics
+   * - clock skew
+     - both
+     - pass: 24.4 ps in a tile, 61.5 ps tile to top (SS)
+     - as flat slack
+   * - clock offset
+     - both
+     - fail at SS: the tiles' mean arrivals lie 13.9 to 30.0 ps ahead of the top's mean (limit 25, missed by ``gen_lane[3]`` and ``gen_lane[4]``); at FF they lie within 17.4 ps
+     - as flat slack
+   * - IR maps
+     - tile
+     - drawn: worst static drop 1.54 mV on VDD and 1.39 mV on VSS
+     - IR results
+   * - IR maps
+     - top
+     - drawn: worst static drop 9.09 mV on VDD and 8.64 mV on VSS, from the bumps
+     - IR results
+
+The top's flow reports the tiles' mean offset from the tiles' timing views as
+-20.1 ps at SS and +10.7 ps at FF, averaged over the eight tiles. The flat run
+averages -22.2 ps and +1.3 ps, and the tiles spread over 16 ps at SS and 30 ps
+at FF. The offset must be balanced per tile to meet the plan.

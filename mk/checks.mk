@@ -7,18 +7,23 @@ CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_CELLS := $(CHECK_DIR)/asap7_cells.v
 CHECK_SRAM_MODEL ?= tb/sram_fault_pkg.sv tb/models/fakeram_256x64.sv
 
-# layouts of the flows, the latest stage first
-CHECK_TILE_DEF ?= $(firstword $(wildcard $(addprefix build/lane_tile/,12_finish.def 11_drt.def 9_repair.def 8_cts.def 7_legalize.def)))
-CHECK_TOP_DEF ?= $(firstword $(wildcard $(addprefix build/bert_top/,final.def route.def grt.def cts.def resize.def place.def)))
+# sign-off runs of both levels
+TILE_SIGNOFF_RUN ?= build/signoff/lane_tile
+TOP_SIGNOFF_RUN ?= build/signoff/bert_top
+
+# layouts: sign-off's copy where it exists, else the latest stage of the flow
+CHECK_TILE_DEF ?= $(firstword $(wildcard $(TILE_SIGNOFF_RUN)/layout/final.def $(addprefix build/lane_tile/,12_finish.def 11_drt.def 9_repair.def 8_cts.def 7_legalize.def)))
+CHECK_TOP_DEF ?= $(firstword $(wildcard $(TOP_SIGNOFF_RUN)/layout/final.def $(addprefix build/bert_top/,final.def route.def grt.def cts.def resize.def place.def)))
 CHECK_TILE_ABSTRACT ?= $(firstword $(wildcard build/lane_tile/views/lane_tile.lef build/bert_top/provisional/lane_tile.lef))
 CHECK_BUMPS ?= build/bert_top/bumps.txt
 check_stage = $(if $(filter %drt.def %finish.def %route.def %final.def,$(1)),routed,placed)
 
-# sign-off outputs
-TILE_SIGNOFF_RUN ?= build/signoff/lane_tile
-TOP_SIGNOFF_RUN ?= build/signoff/bert_top
-CHECK_TILE_NETLIST ?= $(TILE_SIGNOFF_RUN)/OUT/layout/final.v
-CHECK_TOP_NETLIST ?= $(TOP_SIGNOFF_RUN)/OUT/layout/final.v
+# netlists and parasitics; the top falls back to its flow's output until its sign-off run exists
+CHECK_TILE_NETLIST ?= $(TILE_SIGNOFF_RUN)/layout/final.v
+CHECK_TILE_SPEF ?= $(TILE_SIGNOFF_RUN)/parasitics
+top_signed_off = $(wildcard $(TOP_SIGNOFF_RUN)/layout/final.v)
+CHECK_TOP_NETLIST ?= $(if $(top_signed_off),$(TOP_SIGNOFF_RUN)/layout/final.v,build/bert_top/final.v)
+CHECK_TOP_SPEF ?= $(if $(top_signed_off),$(TOP_SIGNOFF_RUN)/parasitics,build/bert_top/final.spef)
 CHECK_SCAN_TILE_NETLIST ?= $(CHECK_TILE_NETLIST)
 
 # rtl from each level's design description
@@ -64,7 +69,7 @@ check-flat-timing:
 			out=$(CHECK_DIR)/flat/$${mode}_$${corner}; \
 			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$out FLAT_TOP=bert_top FLAT_TILE=lane_tile \
 			FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
-			FLAT_TOP_SPEF_DIR=$(TOP_SIGNOFF_RUN)/OUT/parasitics FLAT_TILE_SPEF_DIR=$(TILE_SIGNOFF_RUN)/OUT/parasitics \
+			FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
 			FLAT_SDC_DIR=$(FLAT_SDC_DIR) \
 			$(call CHECK_TIMER_RUN,scripts/checks/flat_timing.tcl,$$out.log) > /dev/null 2>&1 || status=1; \
 			grep -h "^PASS\|^FAIL" $$out/summary.txt 2>/dev/null || { echo "FAIL $$mode $$corner: no summary, see $$out.log"; status=1; }; \
@@ -114,7 +119,7 @@ check-reset-x-top-netlist: $(CHECK_CELLS)
 		$(CHECK_SIM_NETLIST_FLAGS) -DBERT_TOP)
 
 # heat maps of the static drop; give IR_MAP_SCALE_MV to compare runs
-IR_MAP_RUNS ?= $(foreach run,$(TILE_SIGNOFF_RUN) $(TOP_SIGNOFF_RUN),$(if $(wildcard $(run)/ir $(run)/OUT/ir),$(run)))
+IR_MAP_RUNS ?= $(foreach run,$(TILE_SIGNOFF_RUN) $(TOP_SIGNOFF_RUN),$(if $(wildcard $(run)/ir),$(run)))
 IR_MAP_DIR ?= $(CHECK_DIR)/ir_maps
 
 check-ir-maps:

@@ -196,3 +196,9 @@ sources.VSS = [
   ["M9", 169.08, 123.515], ["M9", 258.68, 123.515], ["M9", 265.08, 123.515], ["M9", 271.48, 123.515],
   ["M9", 361.08, 123.515], ["M9", 367.48, 123.515], ["M9", 463.48, 123.515], ["M9", 469.88, 123.515],
 ]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement, with lockup latches between clock trees; the APB-domain segment heads chain 7 ahead of the tile's chain input"

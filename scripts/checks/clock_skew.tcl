@@ -6,27 +6,67 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# late clock arrival at every register, by owner; macros are timed at their pins
+# the router's timer names the fanout commands its own way
+set fanin [expr {[info commands all_fanin] ne "" ? "all_fanin" : "get_fanin"}]
+set fanout [expr {[info commands all_fanout] ne "" ? "all_fanout" : "get_fanout"}]
+
+proc inside_tile {name} {
+    foreach tile $::tiles {
+        if {[string first $tile/ $name] == 0} { return $tile }
+    }
+    return ""
+}
+
+# Top registers below another clock root (the apb flops in shift mode) reach the tiles only
+# through a lockup latch, so the tile to top skew is taken against the tiles' own root alone.
+proc tiles_tree {clock} {
+    set sample ""
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[inside_tile [get_full_name $pin]] ne ""} {
+            set sample $pin
+            break
+        }
+    }
+    if {$sample eq ""} { return all }
+    set roots {}
+    foreach cell [$::fanin -to [get_nets -of_objects $sample] -flat -only_cells] {
+        set name [get_full_name $cell]
+        if {$name eq "" || [inside_tile $name] ne ""} continue
+        if {[regexp {^(BUF|INV|CKINV|HB)} [get_property $cell ref_name]]} continue
+        lappend roots $cell
+    }
+    puts $::summary "$::mode $::corner $clock: tiles' root [lmap cell $roots { get_full_name $cell }]"
+    if {[llength $roots] == 0} { return all }
+    set below {}
+    set outputs [get_pins -of_objects $roots -filter "direction == output"]
+    foreach pin [$::fanout -from $outputs -flat -trace_arcs all] { dict set below [get_full_name $pin] 1 }
+    return $below
+}
+
+# clock arrival at every register, midway between early and late as sign-off takes it; macros are left out
 set clocks_seen 0
 foreach clock [all_clocks] {
     set name [get_name $clock]
     array unset arrival
+    set tree [tiles_tree $name]
     foreach pin [all_registers -clock $name -clock_pins] {
         set instance [get_cells -of_objects $pin]
         if {[string match fakeram* [get_property $instance ref_name]]} continue
-        set full [get_full_name $pin]
-        set owner top
-        foreach tile $tiles {
-            if {[string first $tile/ $full] == 0} {
-                set owner $tile
-                break
-            }
+        set owner [inside_tile [get_full_name $pin]]
+        if {$owner eq ""} {
+            set owner top
+            if {$tree ne "all" && ![dict exists $tree [get_full_name $pin]]} { set owner other }
         }
-        lappend arrival($owner) [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        lappend arrival($owner) [expr {($early + $late) / 2.0}]
     }
-    set owners [array names arrival]
-    if {[lsearch $owners top] < 0 || [llength $owners] == 1} continue
+    if {![info exists arrival(top)] || [llength [array names arrival]] == 1 + [info exists arrival(other)]} continue
     incr clocks_seen
+    if {[info exists arrival(other)]} {
+        puts $summary [format "%s %s %s: %d top registers below another root, left out of the tile to top figures" \
+            $mode $corner $name [llength $arrival(other)]]
+    }
 
     set top_arrivals $arrival(top)
     set top_mean [mean $top_arrivals]

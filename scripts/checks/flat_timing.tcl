@@ -23,9 +23,11 @@ proc give_up {why} {
     exit 2
 }
 
-proc corner_file {folder corner} {
-    foreach path [glob -nocomplain $folder/*.spef] {
-        if {[string equal -nocase [file rootname [file tail $path]] $corner]} { return $path }
+# a folder of sign-off parasitics holds one file a corner; a flow writes a single file
+proc corner_file {path corner} {
+    if {[file isfile $path]} { return $path }
+    foreach candidate [glob -nocomplain $path/*.spef] {
+        if {[string equal -nocase [file rootname [file tail $candidate]] $corner]} { return $candidate }
     }
     return ""
 }
@@ -70,30 +72,63 @@ foreach cell [get_cells *] {
 }
 if {[llength $tiles] != 8} { give_up "[llength $tiles] instances of $tile_module in $top_module" }
 
-set top_spef [corner_file $::env(FLAT_TOP_SPEF_DIR) $corner]
-set tile_spef [corner_file $::env(FLAT_TILE_SPEF_DIR) $corner]
-if {$top_spef ne "" && $tile_spef ne ""} {
-    read_spef $top_spef
-    foreach tile $tiles { read_spef -path $tile $tile_spef }
-    set parasitics "extracted wires"
-} elseif {[info exists ::env(FLAT_NO_SPEF)] && $::env(FLAT_NO_SPEF)} {
-    puts "NOTE no parasitics for $corner: wires are ideal, so these figures are a trial only"
-    set parasitics "ideal wires"
-} else {
-    give_up "no $corner parasitics in $::env(FLAT_TOP_SPEF_DIR) or $::env(FLAT_TILE_SPEF_DIR)"
-}
+set top_spef [corner_file $::env(FLAT_TOP_SPEF) $corner]
+set tile_spef [corner_file $::env(FLAT_TILE_SPEF) $corner]
+if {$top_spef eq ""} { give_up "no $corner parasitics in $::env(FLAT_TOP_SPEF)" }
+if {$tile_spef eq ""} { give_up "no $corner parasitics in $::env(FLAT_TILE_SPEF)" }
+read_spef $top_spef
+foreach tile $tiles { read_spef -path $tile $tile_spef }
+puts $summary "$mode $corner parasitics: $top_spef, and $tile_spef for each tile"
 
-# constraints of the mode
+# an unannotated driver counts only where its net has a load (unused full-adder outputs have none)
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+set stream [open $out/annotation.rpt]
+set loaded {}
+foreach line [split [read $stream] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { lappend loaded $name }
+}
+close $stream
+result "$mode $corner parasitics: [llength $loaded] drivers of loaded nets without extracted wires [lrange $loaded 0 3]" \
+    [expr {[llength $loaded] == 0}]
+
+# constraints of the mode, read as sign-off reads them after the tree
 set sdc $::env(FLAT_SDC_DIR)/$mode.sdc
 if {![file exists $sdc]} { give_up "missing constraints $sdc" }
-read_sdc $sdc
+set ::clock_tree_built 1
+
+# The tiles are macros at the top's sign-off, so the register that the port delays refer to is
+# chosen among the top's own registers. Tile registers are hidden from that search while the
+# constraints are read.
+rename all_registers all_registers_of_design
+proc all_registers {args} {
+    set pins {}
+    foreach object [all_registers_of_design {*}$args] {
+        set name [get_full_name $object]
+        set inside 0
+        foreach tile $::tiles {
+            if {[string first $tile/ $name] == 0} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} { lappend pins $object }
+    }
+    return $pins
+}
+set status [catch {read_sdc $sdc} message]
+rename all_registers ""
+rename all_registers_of_design all_registers
+if {$status} { give_up "constraints $sdc: $message" }
 set_propagated_clock [all_clocks]
 
 # slack over the whole die
 foreach {delay name} {max setup min hold} {
     set worst [worst_slack -$delay]
     set total [total_negative_slack -$delay]
-    result [format "%s %s %s: worst %.1f ps, total %.1f ps, %s" $mode $corner $name $worst $total $parasitics] \
+    result [format "%s %s %s: worst %.1f ps, total %.1f ps" $mode $corner $name $worst $total] \
         [expr {$worst >= 0}]
 }
 
@@ -105,6 +140,8 @@ report_checks -path_delay max -through $boundary -group_path_count 10 -endpoint_
 report_checks -path_delay min -through $boundary -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay max -through $boundary -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -through $boundary -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min_max -from [all_inputs] -fields {slew cap fanout} -digits 1 > $out/port_paths.rpt
+report_checks -path_delay min_max -to [all_outputs] -fields {slew cap fanout} -digits 1 >> $out/port_paths.rpt
 foreach {delay name} {max setup min hold} {
     set paths [find_timing_paths -path_delay $delay -through $boundary -group_path_count 1]
     if {[llength $paths] == 0} { give_up "no $name path crosses the boundary of $tile_module" }
@@ -114,7 +151,7 @@ foreach {delay name} {max setup min hold} {
         [get_full_name [get_property $path endpoint]]] [expr {$slack >= 0}]
 }
 
-source [file dirname [info script]]/clock_skew.tcl
+if {[catch {source [file dirname [info script]]/clock_skew.tcl} message]} { give_up "clock arrivals: $message" }
 
 close $summary
 exit $::failed

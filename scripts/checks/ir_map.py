@@ -61,7 +61,7 @@ def main():
     parser.add_argument("--zoom", type=int, default=4, help="pixels per bin")
     arguments = parser.parse_args()
 
-    candidates = [os.path.join(arguments.run, "ir"), os.path.join(arguments.run, "OUT", "ir"), arguments.run]
+    candidates = [os.path.join(arguments.run, "ir"), arguments.run]
     folder = next(path for path in candidates if os.path.isdir(path) or path == arguments.run)
     files = sorted(glob.glob(os.path.join(folder, "*.voltage.csv")))
     if not files:
