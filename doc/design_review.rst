@@ -125,8 +125,9 @@ testbenches name them, with the tile's runs marked "tile" and the top's "top".
      - 16 scan ports and 32 tile chains leave no chain for the APB-domain
        flops.
      - M
-     - The APB flops form a segment at the head of one chain, behind a lockup
-       latch.
+     - The APB flops form a segment of one chain, behind a lockup latch. It
+       follows the tile's chains, so that the tiles' chain inputs stay on
+       their ports.
      - scan shift simulation through every chain
    * - R14
      - At 9 mW per tile (about 2 W/mm2) and bumps of one rail 71 um apart, the

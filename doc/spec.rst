@@ -506,6 +506,14 @@ The outline is set from the cell area of the first full synthesis at 62%
 utilization and 1:1.6, and is locked at RTL freeze. Utilization stays high
 because the eight tiles make up most of the die.
 
+The RTL is frozen. The first full synthesis with three taps gave 17,856 cells
+and 2,858 um2 with the scan flops and taps counted, so the tile's core is
+53.73 x 86.13 um (1:1.603, 61.8% starting utilization) and its die, with 1.08 um
+of margin on every side, is 55.89 x 88.29 um (4,934.5 um2, measured by the
+tile's sign-off run in ``runs/signoff.csv``). The top's die is then 530.50 x
+147.03 um, with 9.77 um channels between the tiles. Later RTL changes need a
+reason from a report, a review or a failing test, named in the commit.
+
 Tile placement
 ~~~~~~~~~~~~~~
 
@@ -754,7 +762,10 @@ test enable on ``scan_en``.
 
 The top's own flops are estimated at 2,500, so each top chain holds about 160
 of them. A chain of 1,660 flops shifts in 16.6 us at 100 MHz. The APB-domain
-flops form a segment at the head of one top chain, behind a lockup latch.
+flops form a segment in top chain 7, after the tile's two chains and behind a
+lockup latch, with a second latch into the chain's share of core flops. Every
+tile's chain input therefore stays on its own top port, and functional mode
+sees the tiles' inputs exactly as the RTL wires them.
 Lockup latches also sit wherever a chain passes from one clock tree to another,
 between the top and a tile and between two tiles. No chain ends on the first
 stage of a synchronizer, and the reset synchronizers are left out of the

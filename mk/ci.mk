@@ -1,0 +1,31 @@
+# continuous integration and sign-off
+
+SIGNOFF ?= signoff
+CI_OUT := build/ci
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CORES ?= 4
+
+.PHONY: ci ci-function-tile ci-function-top ci-early-tile ci-early-top top-signoff signoff-checks
+
+ci: model-test ci-function-tile ci-function-top tile-ci ci-early-tile top-ci ci-early-top
+
+ci-function-tile:
+	$(SIGNOFF) run signoff/lane_tile.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_OUT)/function_tile
+
+ci-function-top:
+	$(SIGNOFF) run signoff/bert_top.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_OUT)/function_top
+
+ci-early-tile: tile-ci
+	$(SIGNOFF) run signoff/lane_tile.toml --early $(TILE_CI_DEF) --out $(CI_OUT)/early_tile
+
+ci-early-top: top-ci
+	$(SIGNOFF) run signoff/bert_top.toml --early $(TOP_CI_DEF) --out $(CI_OUT)/early_top
+
+# whole sign-off of the top, after the tile's own (tile-signoff), then the project's checks
+top-signoff: tile-signoff top
+	$(SIGNOFF) run signoff/bert_top.toml -j 8 --out build/signoff/bert_top
+
+signoff-checks: top-signoff
+	$(MAKE) checks
+
+SIGNOFF_TARGETS += top-signoff signoff-checks

@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is one run of a level's flow or sign-off that decided something. WNS
+and hold are the worst setup and hold slack of the run at its own report
+(flow runs: the flow's constraints at SS; sign-off runs: every mode and
+corner). Overflow counts global-route edges over their real tracks. DRC counts
+router violations for flow runs and deck markers outside the stock rules for
+sign-off runs. Area is the standard-cell area of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis, one to three taps
+     - tile
+     - synthesis
+     - +4 (two taps), +10 (three)
+     - 0
+     -
+     -
+     -
+     - 1,873 (two taps), 2,576 (three)
+     - ``01_first_synthesis.rst``
+   * - first flow with three taps
+     - tile
+     - GDS
+     - +26.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,076
+     - ``02_tile_first_cycle_after_reset.rst`` (bench), ``03_tile_static_drop.rst``
+   * - first whole sign-off
+     - tile
+     - sign-off, FAIL (ir, record)
+     - +45.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 3,064
+     - ``03_tile_static_drop.rst``
+   * - M5 pitch 2.7 um, pin-row keep-out
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +42.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 3,092
+     - ``03_tile_static_drop.rst``, ``runs/signoff.csv``
+   * - first routed top
+     - top
+     - extraction
+     - +35.7
+     - 0
+     - -95.3
+     - 0
+     - 75
+     - 45,279 with the tiles
+     - ``04_top_first_route.rst``
+   * - tile branch, post-route hold stage, grid kept out of the tiles
+     - top
+     - GDS
+     - +69.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 45,279 with the tiles
+     - ``04_top_first_route.rst``
