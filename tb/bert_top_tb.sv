@@ -33,6 +33,9 @@ module bert_top_tb;
   localparam int STATUS = 'h0C;
   localparam int UI_LO = 'h10;
   localparam int UI_HI = 'h11;
+  localparam int CHECKED_LO = 'h12;
+  localparam int ERRORS_LO = 'h14;
+  localparam int CLASS0 = 'h18;
 
   localparam int CORE_RESET_CYCLES = 64;
   localparam int APB_RESET_CYCLES = 6;
@@ -237,10 +240,13 @@ module bert_top_tb;
   // own PRBS streams, samples +-24
 
   logic [31:0] prbs_history [8];
+  int class_errors [8][8];
 
-  function automatic logic [191:0] prbs_word(int lane, int polynomial, bit inverted);
+  // flipped UIs are tallied by the pattern class of the sent bits
+  function automatic logic [191:0] prbs_word(int lane, int polynomial, bit inverted, logic [31:0] flips = 32'h0);
     logic [191:0] data;
     bit next_bit;
+    int pattern;
     data = '0;
     for (int ui = 0; ui < 32; ui++) begin
       case (polynomial)
@@ -249,9 +255,38 @@ module bert_top_tb;
         default: next_bit = prbs_history[lane][30] ^ prbs_history[lane][27];
       endcase
       prbs_history[lane] = {prbs_history[lane][30:0], next_bit};
-      data[6 * ui +: 6] = (next_bit ^ inverted) ? 6'sd24 : -6'sd24;
+      data[6 * ui +: 6] = (next_bit ^ inverted ^ flips[ui]) ? 6'sd24 : -6'sd24;
+      if (flips[ui]) begin
+        pattern = {prbs_history[lane][2] ^ inverted, prbs_history[lane][1] ^ inverted, prbs_history[lane][0] ^ inverted};
+        class_errors[lane][pattern]++;
+      end
     end
     return data;
+  endfunction
+
+  // PRBS31 state count bits before the one given
+  function automatic logic [31:0] prbs31_back(logic [31:0] state, int count);
+    logic [30:0] history;
+    history = state[30:0];
+    repeat (count)
+      history = {history[0] ^ history[28], history[30:1]};
+    return {1'b0, history};
+  endfunction
+
+  // eight errors in each word from 3 to 154, rotated so that every UI meets every class. These are the words
+  // checked, because the checker locks after word 2 and the last five words stay in the pipeline.
+  localparam int SWEEP_WORDS = 160;
+  localparam int SWEEP_CHECKED = 152;
+
+  function automatic void push_class_sweep();
+    for (int lane = 0; lane < 8; lane++) begin
+      prbs_history[lane] = 32'h7E57_C1A5 ^ (32'h0101_0101 * lane);
+      foreach (class_errors[lane][pattern])
+        class_errors[lane][pattern] = 0;
+      for (int word = 0; word < SWEEP_WORDS; word++)
+        push_word(lane, 1'b1, prbs_word(lane, 0, 1'b0,
+                                        word >= 3 && word < 3 + SWEEP_CHECKED ? 32'h1111_1111 << ((word + lane) % 4) : 32'h0));
+    end
   endfunction
 
   // APB requester, which drops its transfer at an APB reset because it shares that reset
@@ -260,6 +295,7 @@ module bert_top_tb;
   realtime apb_setup_time = 0;
   realtime apb_done_time = 0;
   int apb_wait_limit = 3000;
+  int apb_waits = 0;
 
   bit apb_taken = 1'b0;
 
@@ -299,8 +335,10 @@ module bert_top_tb;
         return;
       if ($isunknown({apb_pready, apb_pslverr}))
         fail($sformatf("unknown apb_pready or apb_pslverr at address %h", address));
-      if (apb_pready === 1'b1)
+      if (apb_pready === 1'b1) begin
+        apb_waits = waits;
         break;
+      end
       waits++;
       if (waits > apb_wait_limit) begin
         fail($sformatf("APB access to %h never completes", address));
@@ -833,6 +871,61 @@ module bert_top_tb;
     check(low == 0, "ERR_CMD clears the total");
 
     relock_events();
+    class_sweep();
+    single_one_reference();
+  endtask
+
+  task automatic class_sweep();
+    int failures_before;
+    logic [31:0] low;
+    logic [31:0] high;
+    failures_before = failures;
+    reset_both();
+    push_class_sweep();
+    wait_lanes();
+    core_cycles(10);
+    for (int lane = 0; lane < 8; lane++) begin
+      apb_write(lane_address(lane, CMD), 32'h1);
+      apb_expect(lane_address(lane, UI_LO), SWEEP_WORDS * 32, $sformatf("lane %0d class sweep UI_LO", lane));
+      apb_expect(lane_address(lane, CHECKED_LO), SWEEP_CHECKED * 32, $sformatf("lane %0d class sweep CHECKED_LO", lane));
+      apb_expect(lane_address(lane, ERRORS_LO), SWEEP_CHECKED * 8, $sformatf("lane %0d class sweep ERRORS_LO", lane));
+      for (int pattern = 0; pattern < 8; pattern++)
+        apb_expect(lane_address(lane, CLASS0 + pattern), class_errors[lane][pattern],
+                   $sformatf("lane %0d class sweep CLASS%0d", lane, pattern));
+    end
+    apb_read(ERR_TOTAL_LO, low);
+    apb_read(ERR_TOTAL_HI, high);
+    if ({high[15:0], low} !== 48'(8 * SWEEP_CHECKED * 8))
+      fail($sformatf("class sweep: ERR_TOTAL %0d", {high[15:0], low}));
+    check(failures == failures_before, "errors in every UI and pattern class of all eight lanes counted in their class");
+  endtask
+
+  // a reference with a single 1 (UI 20+n of word 12 in lane n) must not count as a stuck generator
+  task automatic single_one_reference();
+    int failures_before;
+    logic [191:0] data;
+    failures_before = failures;
+    reset_both();
+    for (int lane = 0; lane < 8; lane++) begin
+      prbs_history[lane] = prbs31_back(32'h1 << (10 - lane), 31 + 12 * 32);
+      for (int word = 0; word < 20; word++) begin
+        data = prbs_word(lane, 2, 1'b0);
+        if (word == 12)
+          for (int ui = 0; ui < 32; ui++)
+            if (data[6 * ui + 5] != (ui != 20 + lane))
+              fail($sformatf("lane %0d: UI %0d of the single-one word is wrong", lane, ui));
+        push_word(lane, 1'b1, data);
+      end
+    end
+    wait_lanes();
+    core_cycles(10);
+    apb_expect(LOCK_SUMMARY, 32'hFF, "single-one reference LOCK_SUMMARY");
+    for (int lane = 0; lane < 8; lane++) begin
+      apb_write(lane_address(lane, CMD), 32'h1);
+      apb_expect(lane_address(lane, CHECKED_LO), (20 - 8) * 32, $sformatf("lane %0d single-one CHECKED_LO", lane));
+      apb_expect(lane_address(lane, ERRORS_LO), 0, $sformatf("lane %0d single-one ERRORS_LO", lane));
+    end
+    check(failures == failures_before, "a reference with a single 1 keeps every lane locked");
   endtask
 
   function automatic logic [31:0] lane_reset_value(int address);
@@ -1328,6 +1421,27 @@ module bert_top_tb;
     bit error;
     bit completed;
     int failures_before;
+
+    // ERR_CMD is kept as the only transfer since reset, so it is the request that a core half not held
+    // by the APB reset status would carry out again, clearing the total.
+    failures_before = failures;
+    apb_write(ERR_CMD, 1);
+    push_class_sweep();
+    wait_lanes();
+    core_cycles(20);
+    apb_reset_pulse();
+
+    // release takes two apb_clk stages, so a local access set up in the first cycle after it waits once
+    apb_access(1'b0, 'h2000, 32'h0, seen, error, completed);
+    if (!completed || error || seen !== 0 || apb_waits != 1)
+      fail($sformatf("unlisted read right after APB reset: %0d wait states, apb_pslverr %b, data %h", apb_waits, error, seen));
+    apb_access(1'b0, 'h2000, 32'h0, seen, error, completed);
+    if (!completed || apb_waits != 0)
+      fail($sformatf("unlisted read: %0d wait states", apb_waits));
+    apb_read(ERR_TOTAL_LO, seen);
+    if (seen !== 8 * SWEEP_CHECKED * 8)
+      fail($sformatf("ERR_TOTAL_LO %0d after APB reset, expected %0d", seen, 8 * SWEEP_CHECKED * 8));
+    check(failures == failures_before, "APB reset keeps ERR_TOTAL and releases after two cycles");
 
     // mid-traffic
     failures_before = failures;
