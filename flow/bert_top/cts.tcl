@@ -20,20 +20,54 @@ foreach tile $tiles { [$tile findITerm core_clk] disconnect }
 clock_tree_synthesis -buf_list [setting clock_buffers] -root_buf [setting clock_root_buffer] \
     -sink_clustering_size [setting clock_sink_cluster] -max_skew [setting clock_max_skew]
 
-# tile branch, one buffer at the root and a tree of its own
+# tile branch, a binary tree along the row
+# it is built by hand so that every tile sees the same cells and wire lengths. The tree builder gave
+# the centre pair a smaller buffer, which put those tiles 25 ps ahead of the others at FF and 10 at SS.
+set branch_master [[ord::get_db] findMaster [setting tile_branch_buffer]]
+set branch_rise [ord::microns_to_dbu [setting tile_branch_rise]]
+set branch_pins [lsort -integer -index 1 [lmap tile $tiles {
+    set pin [$tile findITerm core_clk]
+    lassign [$pin getAvgXY] found x y
+    list $pin [expr {round($x)}] [expr {round($y)}]
+}]]
+set branch_y [expr {[lindex $branch_pins 0 2] + $branch_rise}]
+set branch_count 0
+proc group_centre {pins} {
+    expr {([lindex $pins 0 1] + [lindex $pins end 1]) / 2}
+}
+proc branch_buffer {master input x y} {
+    global block branch_count
+    set buffer [odb::dbInst_create $block $master tile_branch_$branch_count]
+    set net [odb::dbNet_create $block tile_branch_net_$branch_count]
+    incr branch_count
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+proc build_branch {net pins} {
+    global branch_master branch_y
+    set half [expr {[llength $pins] / 2}]
+    foreach group [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
+        if {[llength $group] == 1} {
+            lassign [lindex $group 0] pin x y
+            $pin connect [branch_buffer $branch_master $net $x $branch_y]
+        } else {
+            build_branch [branch_buffer $branch_master $net [group_centre $group] $branch_y] $group
+        }
+    }
+}
+
 set tile_root [odb::dbInst_create $block [[ord::get_db] findMaster [setting clock_root_buffer]] tile_clock_root]
 set tile_net [odb::dbNet_create $block tile_clock]
 $tile_net setSigType CLOCK
 [$tile_root findITerm A] connect $root_net
 [$tile_root findITerm Y] connect $tile_net
-foreach tile $tiles { [$tile findITerm core_clk] connect $tile_net }
-foreach iterm [$root_net getITerms] {
-    if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] x y }
-}
-$tile_root setLocation $x $y
+$tile_root setLocation [group_centre $branch_pins] $branch_y
 $tile_root setPlacementStatus PLACED
-clock_tree_synthesis -clk_nets tile_clock -buf_list [setting clock_buffers] -root_buf [setting clock_root_buffer] \
-    -max_skew [setting clock_max_skew]
+build_branch $tile_net $branch_pins
 
 # each SRAM gets a buffer of its own beside its clock pin, fed where the leaf buffer of the nearest
 # register of its wrapper is fed; the pin takes 25 fF, which on the leaf net itself broke the slew limit

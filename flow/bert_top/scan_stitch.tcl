@@ -106,7 +106,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set first [expr {round($chain * $slice)}]
     set last [expr {round(($chain + 1) * $slice) - 1}]
-    set tail [order_from [lrange $core_flops $first $last] [centre $tile_out]]
+    set slice_flops [lrange $core_flops $first $last]
+    set head {}
+    if {$chain == [setting apb_chain]} {
+        set head [order_from $apb_flops [centre $tile_out]]
+        set tail [order_from $slice_flops [centre [lindex $head end]]]
+    } else {
+        set tail [order_from $slice_flops [centre $tile_out]]
+    }
     if {[llength $tail] > 1 && [regexp $sync_first [[lindex $tail end] getName]]} {
         set tail [lreplace $tail end-1 end [lindex $tail end] [lindex $tail end-1]]
     }
@@ -115,23 +122,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set tile_net [odb::dbNet_create $block scan_tile_net_$chain]
     $tile_out connect $tile_net
 
-    if {$chain == [setting apb_chain]} {
-        # apb segment at the head, then the lockup latch into this chain's own slice ahead of the
-        # tile, so that the only path between the trees ends on a scan input
-        set head [order_from $apb_flops [centre $port_in]]
-        set tail [order_from $tail [centre [lindex $head end]]]
-        $tile_in disconnect
-        set net [thread [$port_in getNet] $head]
+    # lockup latch behind the tile's second chain
+    set net [add_lockup $core_clock $tile_net [centre $tile_out]]
+    set chain_lockups 1
+
+    # the apb segment follows the tile, so that every tile's chain input stays on its own port,
+    # and a second latch leads from it into the core slice
+    if {[llength $head]} {
+        set net [thread $net $head]
         set net [add_lockup $apb_clock $net [[lindex $head end] getLocation]]
-        $tile_in connect [thread $net $tail]
-        set net $tile_net
-        set chain_lockups 1
-    } else {
-        # the tile's second chain into the top's own slice, through a lockup latch
-        set head {}
-        set net [thread [add_lockup $core_clock $tile_net [centre $tile_out]] $tail]
-        set chain_lockups 1
+        incr chain_lockups
     }
+    set net [thread $net $tail]
     $port_out connect $net
     if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
     puts $report [format "%-6d %-24s %6d %6d %8d" $chain [$tile getName] [llength $head] [llength $tail] $chain_lockups]

@@ -68,12 +68,16 @@ set settings(clock_root_buffer) BUFx16f_ASAP7_75t_R
 set settings(clock_max_skew) 40
 set settings(clock_sink_cluster) 20
 set settings(tile_offset_limit) 25
-set settings(tile_latency_correction) 15
+set settings(tile_latency_correction) {ss 15 ff 7}
 set settings(tile_clock_delay) BUFx4_ASAP7_75t_R
+set settings(tile_branch_buffer) BUFx12f_ASAP7_75t_R
+set settings(tile_branch_rise) 2.0
 set settings(sram_clock_buffer) BUFx8_ASAP7_75t_R
 set settings(sram_clock_distance) 4.0
 set settings(tile_clock_rounds) 12
-set settings(register_tree_delays) {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# the tiles' own tree stretches less from FF to SS than RVT buffers do, so the register tree is
+# delayed with SLVT buffers, which keeps the tiles' offset alike at both corners
+set settings(register_tree_delays) {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set settings(register_tree_rounds) 16
 
 # repair

@@ -1,7 +1,8 @@
 # the tiles' mean register arrival against the mean of the top's own registers; inside a tile the
 # mean is taken midway between the shortest and the longest clock tree path of its model, plus a
-# correction, because flat timing puts the mean of the tile's registers later than that midpoint
-proc tile_inside {file} {
+# correction for each corner, because flat timing with sign-off's extraction puts the mean of the
+# tile's registers later than that midpoint, and by less at FF
+proc tile_inside {file corner} {
     set text [read [set channel [open $file]]]
     close $channel
     set found {}
@@ -11,9 +12,9 @@ proc tile_inside {file} {
         regexp {values\s*\(\s*"([-0-9.e]+)} [string range $text $at end] -> value
         lappend found $value
     }
-    expr {([lindex $found 0] + [lindex $found 1]) / 2.0 + [setting tile_latency_correction]}
+    expr {([lindex $found 0] + [lindex $found 1]) / 2.0 + [dict get [setting tile_latency_correction] $corner]}
 }
-set tile_corners [list ss [tile_inside $::env(TILE_LIB_SS)] ff [tile_inside $::env(TILE_LIB_FF)]]
+set tile_corners [list ss [tile_inside $::env(TILE_LIB_SS) ss] ff [tile_inside $::env(TILE_LIB_FF) ff]]
 
 proc pin_arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
