@@ -12,8 +12,13 @@ foreach lef [split $::env(IMAGE_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
+# the supply mesh would hide the floorplan, so its wires are dropped from this session only
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+    }
+}
 save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+exit
