@@ -31,7 +31,7 @@ TOP_STAMP = $(PYTHON) scripts/flow/stamp.py
 .PHONY: top-synth top-floorplan top-place top-resize top-cts top-repair top-grt top-drt top-eco top-final top-check top-ci
 
 # synthesis, the tile and the SRAM as black boxes
-$(TOP_DIR)/synth.key: FORCE
+$(TOP_DIR)/synth.key: FORCE $(TOP_TILE_LIB_SS)
 	@$(TOP_STAMP) $@ tools/synth/bert_top.tcl rtl/bert_top.f $(TOP_RTL) $(TOP_SDC_SOURCES) $(TOP_TILE_LIB_SS) $(TOP_SRAM_LIB)
 
 $(TOP_DIR)/synth/bert_top.v: $(TOP_DIR)/synth.key
@@ -46,7 +46,7 @@ top-synth: $(TOP_DIR)/synth/bert_top.v
 
 # $(call top_stage,STAGE,INPUT,INPUT_KEY,MORE_SOURCES) runs flow/bert_top/STAGE.tcl on INPUT into build/bert_top/STAGE.odb
 define top_stage
-$(TOP_DIR)/$(1).key: FORCE $(3)
+$(TOP_DIR)/$(1).key: FORCE $(3) $(TOP_TILE_VIEW_FILES)
 	@$(TOP_STAMP) $$@ flow/bert_top/$(1).tcl $(TOP_FLOW_SOURCES) $(TOP_TILE_VIEW_FILES) $(3) $(4)
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).key $(2)

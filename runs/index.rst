@@ -31,6 +31,26 @@ sign-off runs. Area is the standard-cell area of the level.
      -
      - 1,873 (two taps), 2,576 (three)
      - ``01_first_synthesis.rst``
+   * - placement with scan, before and after setup sizing
+     - tile
+     - global placement
+     - -45.7, then +56.2
+     - -990.6, then 0
+     -
+     - 0
+     -
+     - 2,967
+     - ``01_first_synthesis.rst`` (paths)
+   * - placement on the tile's views
+     - top
+     - global placement
+     - +48.3 (rebuilt: +39.7)
+     - 0
+     -
+     - 0
+     -
+     - 44,951 with the tiles
+     - ``04_top_first_route.rst``
    * - first flow with three taps
      - tile
      - GDS
