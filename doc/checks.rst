@@ -127,7 +127,7 @@ compared before and after a fix, ``IR_MAP_RUNS`` selects the runs and
 Results
 -------
 
-The table gives the last run of each check. Every check ran on the sign-off
+The table gives the last run of each check, on the layouts signed off in commit 0fd28d6. Every check ran on the sign-off
 outputs of both levels (``layout``, ``parasitics`` and ``ir`` of each run), and
 the top's netlist was linked with the tile's.
 
@@ -144,7 +144,7 @@ the top's netlist was linked with the tile's.
      - routed DEF
    * - layout targets
      - top
-     - pass: SLVT 1.2%, channels 9.77 um and empty, SRAMs placed as planned, 1,703 pins on their edges, 21,502 routed nets within M1 to M7, bumps at 50 um in a checkerboard
+     - pass: SLVT 0.6%, channels 9.77 um and empty, SRAMs placed as planned, 1,703 pins on their edges, 22,417 routed nets within M1 to M7, bumps at 50 um in a checkerboard
      - routed DEF
    * - reset state
      - tile
@@ -160,19 +160,19 @@ the top's netlist was linked with the tile's.
      - final netlist
    * - scan shift
      - top
-     - pass: 16 chains of 1,981 to 2,107 flops, each through two tile chains and one lockup latch
+     - pass: 16 chains of 1,981 to 2,107 flops, each through two tile chains, with one lockup latch (two in chain 7, which carries the APB segment)
      - final netlists
    * - flat slack
      - both
-     - pass in ``func``, ``bist`` and ``shift`` at SS and FF: worst setup +39.0 ps (SS), worst hold +0.3 ps (``shift``, FF), +5.9 ps in ``func``
+     - pass in ``func``, ``bist`` and ``shift`` at SS and FF: worst setup +39.0 ps (SS), worst hold +5.9 ps (FF)
      - final netlists and parasitics
    * - clock skew
      - both
-     - pass: 24.4 ps in a tile, 61.5 ps tile to top (SS)
+     - pass: 24.4 ps in a tile, 47.5 ps tile to top (SS); 14.1 and 32.1 ps at FF
      - as flat slack
    * - clock offset
      - both
-     - fail at SS: the tiles' mean arrivals lie 13.9 to 30.0 ps ahead of the top's mean (limit 25, missed by ``gen_lane[3]`` and ``gen_lane[4]``); at FF they lie within 17.4 ps
+     - pass: the tiles' mean arrivals lie at most 13.3 ps (SS) and 5.1 ps (FF) ahead of the top's mean. The layout before the tile branch was balanced tile by tile failed with 30.0 ps at SS (``runs/05_top_signoff_offset_and_scan.rst``)
      - as flat slack
    * - IR maps
      - tile
@@ -180,7 +180,7 @@ the top's netlist was linked with the tile's.
      - IR results
    * - IR maps
      - top
-     - drawn: worst static drop 9.09 mV on VDD and 8.64 mV on VSS, from the bumps
+     - drawn: worst static drop 9.10 mV on VDD and 8.64 mV on VSS, from the bumps
      - IR results
 
 The top's flow reports the tiles' mean offset from the tiles' timing views as

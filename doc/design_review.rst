@@ -170,7 +170,9 @@ testbenches name them, with the tile's runs marked "tile" and the top's "top".
      - Each toggle passes one more synchronizer stage than the reset status,
        and the toggles are ignored after a status change.
      - top ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``: the
-       reset swept across every cycle of a bridge transfer
+       reset swept across every cycle of a bridge transfer. No test varies the
+       synchronizers' settling time, so the ordering itself rests on the
+       construction.
    * - C2
      - One staging register cannot sustain a capture every two cycles, and an
        APB read then lets a record be overwritten before it is written.

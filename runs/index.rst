@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of a level's flow or sign-off that decided something. WNS
+Each row is one run of a level's flow or sign-off that decided something. The area of a top row counts its own cells unless it says "with the tiles". WNS
 and hold are the worst setup and hold slack of the run at its own report
 (flow runs: the flow's constraints at SS; sign-off runs: every mode and
 corner). Overflow counts global-route edges over their real tracks. DRC counts
@@ -101,3 +101,23 @@ sign-off runs. Area is the standard-cell area of the level.
      - 0
      - 45,279 with the tiles
      - ``04_top_first_route.rst``
+   * - first whole sign-off
+     - top
+     - sign-off, FAIL (equiv, rtl, record)
+     - +131.1
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 2,885
+     - ``05_top_signoff_offset_and_scan.rst``
+   * - chain 7 reordered, tile branch balanced tile by tile
+     - top
+     - sign-off, SIGNOFF PASS
+     - +119.6
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 2,993
+     - ``05_top_signoff_offset_and_scan.rst``, ``06_final_signoff.rst``, ``runs/signoff.csv``
