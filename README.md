@@ -66,8 +66,8 @@ What is still open or rests on an estimate:
 - Surviving mutants: tile 2 (the loss-of-lock window sum in verify), top 3
   (a slicer compare bit, a clock-gate reset term, an SRAM enable while idle)
   and 2 in control logic; `runs/` and the sign-off reports name them.
-- CI takes about 12 minutes on this machine (`bash .ci/run`), inside the
-  20-minute aim.
+- CI (`bash .ci/run`) took 12 minutes from a clean clone on an idle machine
+  and 16 minutes on a loaded one, inside the 20-minute aim.
 
 ## Building
 
