@@ -389,6 +389,80 @@ def case_virus():
     return model
 
 
+def margin_samples(received, taps):
+    """Samples just above or below the speculative threshold of every UI, bit 3 set above."""
+    samples = []
+    history = [0, 0]
+    for bit in received:
+        threshold = taps[0] * (1 if history[-1] else -1) + taps[1] * (1 if history[-2] else -1)
+        if bit:
+            sample = threshold
+            while not sample & 8:
+                sample += 1
+        else:
+            sample = threshold - 1
+        samples.append(sample)
+        history = history[1:] + [bit]
+    return samples
+
+
+def case_margin(name, order, seed, gaps=False):
+    word_count = 90
+    taps = (10, 3)
+    lol_window = 24
+    lol_threshold = 20
+    bits = prbs_bits(order, word_count * UI_PER_WORD, skip=seed)
+
+    def build(errors):
+        received = list(bits)
+        for ui in errors:
+            received[ui] ^= 1
+        stimulus = Stimulus()
+        stimulus.write(ADAPT_CTRL, 0)
+        stimulus.write(TAP1, taps[0])
+        stimulus.write(TAP2, taps[1])
+        stimulus.write(TAP3, 0)
+        stimulus.write(CHK_CTRL, 3)
+        stimulus.write(LOL_CFG, lol_threshold << 16 | lol_window)
+        stimulus.comment("PRBS%d in automatic mode, error UIs: %s" % (order, " ".join(map(str, errors))))
+        for samples in split_words(margin_samples(received, taps)):
+            stimulus.word(samples)
+            # an idle cycle after every word holds the window count between words
+            if gaps:
+                stimulus.idle(1)
+        return stimulus
+
+    clean = lane.LaneModel()
+    clean.run(build([]).lines)
+    first = first_lock(clean) + 1
+
+    # one error a word from the first locked word, so the window crosses the threshold at its 21st word
+    generator = random.Random(seed)
+    errors = [word * UI_PER_WORD + generator.randrange(2, UI_PER_WORD) for word in range(first, first + 21)]
+    model = lane_case(name, build(errors))
+
+    lost = [word for word in range(1, len(model.locked_after))
+            if model.locked_after[word - 1] and not model.locked_after[word]]
+    require(lost == [first + 20], "%s: lock lost after words %r" % (name, lost))
+    require(counted_errors(model) == 21, "%s: %d errors counted" % (name, counted_errors(model)))
+    require(len(model.locks) == 2 and model.locked_after[-1], "%s: locks %r" % (name, model.locks))
+    code = {7: 0, 15: 1, 31: 2}[order]
+    require(model.status() & 0xD == 1 | code << 2, "%s: status" % name)
+    return model
+
+
+def case_mismatch():
+    stimulus = Stimulus()
+    stimulus.write(CHK_CTRL, 1)
+    stimulus.comment("PRBS7, then PRBS31, with the checker set to PRBS15")
+    stimulus.words(clean_words(prbs_bits(7, 20 * UI_PER_WORD, skip=77), seed=77))
+    stimulus.words(clean_words(prbs_bits(31, 20 * UI_PER_WORD, skip=317), seed=317))
+    model = lane_case("mismatch15", stimulus)
+
+    require(not any(model.locked_after) and model.checked == 0, "mismatch15: the checker locked")
+    return model
+
+
 # memory BIST cases
 
 def bist_lines(background, faults, runs):
@@ -479,6 +553,10 @@ def main():
     case_lol()
     case_ctle()
     case_virus()
+    case_margin("margin15", 15, seed=153)
+    case_margin("margin31", 31, seed=313)
+    case_margin("margin_gaps", 31, seed=317, gaps=True)
+    case_mismatch()
 
     case_bist_clean()
     case_bist_two_faults()

@@ -866,6 +866,16 @@ module bert_top_tb;
     play_round("first round");
     round_names = '{"inverted", "adapt_isi", "ctle", "adapt_isi", "lol", "prbs15", "prbs7", "dead"};
     play_round("second round");
+
+    // slicer margins, automatic fit and a long loss-of-lock window in every lane
+    round_names = '{"margin15", "margin31", "margin15", "margin31", "margin15", "margin31", "margin15", "margin31"};
+    play_round("margin round");
+    round_names = '{"margin31", "margin15", "margin31", "margin15", "margin31", "margin15", "margin31", "margin15"};
+    play_round("second margin round");
+    round_names = '{"margin_gaps", "margin_gaps", "margin_gaps", "margin_gaps", "margin_gaps", "margin_gaps", "margin_gaps", "margin_gaps"};
+    play_round("margin round with gaps");
+    round_names = '{"mismatch15", "mismatch15", "mismatch15", "mismatch15", "mismatch15", "mismatch15", "mismatch15", "mismatch15"};
+    play_round("PRBS15 round on other sequences");
     apb_write(ERR_CMD, 1);
     apb_read(ERR_TOTAL_LO, low);
     check(low == 0, "ERR_CMD clears the total");

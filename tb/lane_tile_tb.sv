@@ -673,6 +673,8 @@ module lane_tile_tb;
     play_case("prbs7");
     play_case("prbs15");
     play_case("prbs31");
+    play_case("margin15");
+    play_case("margin31");
     play_case("inverted");
     play_case("load_error");
     fit_positions();
