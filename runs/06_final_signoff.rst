@@ -88,9 +88,30 @@ bert_top
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS bert_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The top's mutants check left three survivors over all modules (a slicer
-compare bit of lane 1, the reset term of a clock gate in lane 3, and an SRAM
-enable that changes only the macro's idle pins) and two in control logic (the
-PRBS15 arm of the automatic fit in lane 5, and a loss-of-lock window count
-above 16 words). The tile's left two, both in the loss-of-lock window sum of a
-verify word. None is caught by a test yet.
+The top's mutants check at this sign-off left three survivors over all
+modules (a slicer compare bit of lane 1, the reset term of a clock gate in
+lane 3, and an SRAM enable that changes only the macro's idle pins) and two in
+control logic (the PRBS15 arm of the fit in lane 5, and bit 4 of the
+loss-of-lock window count in lane 2). The tile's left two, both in the
+loss-of-lock window sum of a verify word.
+
+Four cases were then added (``margin15``, ``margin31``, ``margin_gaps`` and
+``mismatch15``: fixed taps with samples just either side of a threshold in
+every UI, a 25-word loss-of-lock window, and a checker set to PRBS15 that is
+sent other sequences). Measured again with ``--only
+design,bench,coverage,mutants`` on both levels, the slicer compare, the window
+count and one of the tile's two survivors are caught: the tile catches 29 of
+30, the top 28 of 30 and 19 of 20 in control logic. What survives:
+
+- top, the PRBS15 arm of the fit: it is taken only when PRBS15 is programmed,
+  and its only visible effect is a lock one word early after a PRBS7 word
+  whose last 15 bits seed a PRBS15 stream. No case builds that stream yet.
+- top, the clock gate's reset term: no output reads the resolve registers'
+  reset value before the first word overwrites it.
+- top, the SRAM enable: it changes only the macro's idle pins.
+- tile, the window sum of a verify word: the sum is either 0 or cleared in
+  hunt before the next verify word.
+
+The layouts, the RTL and the workload were not changed by these cases, so the
+sign-off figures above stand; the gate-level runs of the new cases were
+checked with ``--only gatesim`` on both levels.

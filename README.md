@@ -40,7 +40,7 @@ derated by 10%, so figures that rest on it are estimates.
 | routing layers | tile M1 to M6, top to M7, M8 and M9 mesh | met | sign-off `routing`, `make check-layout-*` |
 | cells | about 23,000 a tile, 12,000 at the top | tile 17,856 synthesized (three taps, nearest the estimate), 20,630 placed; top 13,650 synthesized; 156,457 over both levels | sign-off `size`, `runs/01_first_synthesis.rst` |
 | DRC, LVS | ASAP7: no class of error beyond a stock block's | pass at both levels | sign-off `drc`, `lvs` |
-| function | benches, coverage, mutants, equivalence | pass at both levels; mutants caught: tile 28 of 30, top 27 of 30 | sign-off `bench`, `coverage`, `mutants`, `equiv`, `rtl` |
+| function | benches, coverage, mutants, equivalence | pass at both levels; mutants caught: tile 29 of 30, top 28 of 30 (19 of 20 in control logic) | sign-off `bench`, `coverage`, `equiv`, `rtl`; `mutants` measured again at commit 5cd91b5 (`runs/06_final_signoff.rst`) |
 | scan | every chain shifts | tile 4 chains of 868, top 16 chains through two tile chains each | `make check-scan` |
 | reset | no control output unknown after reset | none, on RTL and final netlists | `make check-reset-x` |
 
@@ -63,9 +63,9 @@ What is still open or rests on an estimate:
   they need 2^27 words. No test varies the synchronizers' settling time, so the
   bridge's reset ordering (design review C1) rests on its three-against-two
   stage construction and on the reset sweeps of the top bench.
-- Surviving mutants: tile 2 (the loss-of-lock window sum in verify), top 3
-  (a slicer compare bit, a clock-gate reset term, an SRAM enable while idle)
-  and 2 in control logic; `runs/` and the sign-off reports name them.
+- Surviving mutants: tile 1 of 30, top 2 of 30 and 1 of 20 in control
+  logic, described with the reason no test reaches them in
+  `runs/06_final_signoff.rst`.
 - CI (`bash .ci/run`) took 12 minutes from a clean clone on an idle machine
   and 16 minutes on a loaded one, inside the 20-minute aim.
 
