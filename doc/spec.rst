@@ -514,6 +514,11 @@ tile's sign-off run in ``runs/signoff.csv``). The top's die is then 530.50 x
 147.03 um, with 9.77 um channels between the tiles. Later RTL changes need a
 reason from a report, a review or a failing test, named in the commit.
 
+The outline is now a limit of the specification. The locked limits of each
+level bound the die area (``die_area_um2``): at most 4,935 um2 for
+``lane_tile`` and 78,000 um2 for ``bert_top``, so a layout that grows past the
+frozen outline fails sign-off.
+
 Tile placement
 ~~~~~~~~~~~~~~
 

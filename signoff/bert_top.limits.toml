@@ -63,3 +63,8 @@ min = 256
 figure = "throughput_gbps"
 value = "bench_ui_per_cycle / period_ns"
 min = 272.0
+
+# outline at RTL freeze: eight tiles in one row with channels under 10 um, SRAMs and APB in the north strip, die 530.50 x 147.03 um
+[[goal]]
+figure = "die_area_um2"
+max = 78000.0

@@ -30,3 +30,8 @@ min = 32
 figure = "lane_throughput_gbps"
 value = "bench_ui_per_cycle / period_ns"
 min = 34.0
+
+# outline at RTL freeze: core 53.73 x 86.13 um (1:1.6 at 62% starting utilization), die 55.89 x 88.29 um
+[[goal]]
+figure = "die_area_um2"
+max = 4935.0

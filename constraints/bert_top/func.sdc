@@ -54,11 +54,13 @@ set test_outputs [get_ports {scan_out[*] mbist_done mbist_fail}]
 set_output_delay {*}$core_outside -max $test_budget $test_outputs
 set_output_delay {*}$core_outside -min 0 $test_outputs
 
-# the bridge samples apb_clk data only after a two-stage toggle synchronizer, so
-# skew between data and toggle is bounded to one core period and hold is not checked
+# the bridge samples apb_clk data only after the request toggle has passed a
+# three-stage synchronizer, so skew between data and toggle is bounded to one
+# core period and hold is not checked
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-# the same for the answer and the reset status going back to the apb side
+# the same for the answer, held until the acknowledge toggle has passed three
+# stages, and for the reset status, which passes two stages and masks the toggle
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
