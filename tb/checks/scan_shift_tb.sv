@@ -93,6 +93,133 @@ module scan_shift_tb;
 
 `endif
 
+  task automatic shift(input logic [CHAINS-1:0] value, output logic [CHAINS-1:0] seen);
+    #(PERIOD / 4.0);
+    scan_in = value;
+    #(PERIOD / 4.0);
+    shift_clk = 1'b0;
+    #(PERIOD * 0.4);
+    seen = scan_out;
+    #(PERIOD * 0.1);
+    shift_clk = 1'b1;
+  endtask
+
+  // chain length from a single one shifted into chains of zeros
+  task automatic measure_lengths();
+    logic [CHAINS-1:0] seen;
+    int arrival [CHAINS];
+    int errors;
+
+    errors = 0;
+    repeat (longest + FLUSH) shift('0, seen);
+    foreach (arrival[chain]) arrival[chain] = -1;
+    for (int cycle = 0; cycle < 2 * longest + FLUSH; cycle++) begin
+      shift({CHAINS{cycle == 0}}, seen);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (seen[chain] === invert[chain])
+          continue;
+        if ($isunknown(seen[chain]) || arrival[chain] >= 0) begin
+          errors++;
+          if (errors <= 10)
+            $display("chain %0d cycle %0d: scan_out %b after the marker", chain, cycle, seen[chain]);
+        end
+        else
+          arrival[chain] = cycle;
+      end
+    end
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (arrival[chain] < 0) begin
+        errors++;
+        $display("chain %0d: marker never reached scan_out in %0d cycles", chain, 2 * longest + FLUSH);
+      end
+      else begin
+        $display("chain %0d: marker at scan_out after %0d cycles, traced %0d flops%s", chain, arrival[chain],
+                 length[chain], arrival[chain] == length[chain] ? "" : ", MISMATCH");
+        if (arrival[chain] != length[chain])
+          errors++;
+      end
+    end
+    if (errors != 0)
+      $error("SCAN LENGTH FAIL: %0d errors", errors);
+    else
+      $display("SCAN LENGTH PASS: %0d chains as long as traced, at %0.1f us", CHAINS, $realtime / 1000.0);
+  endtask
+
+`ifdef SCAN_STUCK
+
+  scan_stuck_flops stuck_flops ();
+
+  // each chain is unloaded twice, after a fill of zeros and after a fill of ones, and one of the two
+  // unloads turns to the stuck level exactly at the forced flop
+  task automatic diagnose_stuck();
+    logic [CHAINS-1:0] seen;
+    int turn [2][CHAINS];
+    logic level [2][CHAINS];
+    int changes [2][CHAINS];
+    int errors;
+
+    errors = 0;
+    for (int fill = 0; fill < 2; fill++) begin
+      repeat (longest + FLUSH) shift({CHAINS{fill[0]}}, seen);
+      #(PERIOD / 8.0);
+      stuck_flops.apply();
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        turn[fill][chain] = -1;
+        changes[fill][chain] = 0;
+      end
+      for (int cycle = 0; cycle < longest + FLUSH; cycle++) begin
+        shift({CHAINS{~fill[0]}}, seen);
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          logic expected;
+          expected = (cycle < length[chain] ? fill[0] : ~fill[0]) ^ invert[chain];
+          if (turn[fill][chain] < 0 && seen[chain] !== expected) begin
+            turn[fill][chain] = cycle;
+            level[fill][chain] = seen[chain];
+          end
+          else if (turn[fill][chain] >= 0 && seen[chain] !== level[fill][chain])
+            changes[fill][chain]++;
+        end
+      end
+      #(PERIOD / 8.0);
+      stuck_flops.remove();
+    end
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int early;
+      int position;
+      early = -1;
+      for (int fill = 0; fill < 2; fill++)
+        if (turn[fill][chain] >= 0 && turn[fill][chain] < length[chain])
+          early = fill;
+      if (early < 0) begin
+        errors++;
+        $display("chain %0d: stuck flop not detected", chain);
+        continue;
+      end
+      position = length[chain] - turn[early][chain];
+      $display("chain %0d: scan_out stuck at %b from unload cycle %0d of the %0d fill, %s",
+               chain, level[early][chain], turn[early][chain], early,
+               $sformatf("inferred position %0d of %0d, forced %0d (%s)", position, length[chain],
+                         stuck_flops.position(chain), stuck_flops.name(chain)));
+      if ($isunknown(level[early][chain]) || changes[0][chain] != 0 || changes[1][chain] != 0
+          || turn[1 - early][chain] != length[chain] || level[1 - early][chain] !== level[early][chain]) begin
+        errors++;
+        $display("chain %0d: not a stuck-at pattern (turns %0d and %0d, %0d and %0d changes after them)", chain,
+                 turn[0][chain], turn[1][chain], changes[0][chain], changes[1][chain]);
+      end
+      if (position != stuck_flops.position(chain))
+        errors++;
+    end
+    if (errors != 0)
+      $error("SCAN STUCK FAIL: %0d errors", errors);
+    else
+      $display("SCAN STUCK PASS: %0d chains, each stuck flop detected at its position, at %0.1f us", CHAINS,
+               $realtime / 1000.0);
+  endtask
+
+`endif
+
   initial begin
     if (!$value$plusargs("chains=%s", table_file)) begin
       $fatal(1, "SCAN SHIFT FAIL: no +chains=FILE with the traced chain lengths");
@@ -136,6 +263,16 @@ module scan_shift_tb;
     end
     else begin
       $display("SCAN SHIFT PASS: %0d chains, longest %0d flops, %0d bits checked", CHAINS, longest, checked);
+    end
+
+    if ($test$plusargs("length"))
+      measure_lengths();
+    if ($test$plusargs("stuck")) begin
+`ifdef SCAN_STUCK
+      diagnose_stuck();
+`else
+      $fatal(1, "SCAN STUCK FAIL: +stuck needs the bench built with SCAN_STUCK and the stuck flop module");
+`endif
     end
     $finish;
   end
