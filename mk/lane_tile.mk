@@ -112,15 +112,27 @@ TILE_VIEWS := $(TILE_BUILD)/views
 TILE_VIEW_SDC := $(TILE_VIEWS)/$(TILE).func.sdc
 
 $(TILE_KEYS)/views.key: $(TILE_KEYS)/12_finish.key FORCE
-	@$(PYTHON) scripts/flow/stamp.py $@ $< flow/$(TILE)/views.tcl constraints/$(TILE)/func.sdc flow/common/platform.tcl
+	@$(PYTHON) scripts/flow/stamp.py $@ $< flow/$(TILE)/views.tcl constraints/$(TILE)/func.sdc flow/common/platform.tcl flow/common/extract.tcl
 
 $(TILE_VIEW_SDC): $(TILE_KEYS)/views.key
 	@mkdir -p $(TILE_VIEWS)
 	grep -v '^set_driving_cell' constraints/$(TILE)/func.sdc > $@
 
-$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_KEYS)/views.key | $(TILE_FINAL).odb $(TILE_VIEW_SDC)
+# parasitics of the views from OpenROAD's extractor, since the router's own extraction gives
+# the median net of the routed tile 14% more capacitance than sign-off reads, which made the
+# views' clock-to-output slower and hold out of the tile optimistic at the top
+EXTRACTION ?= openroad -exit -no_splash
+TILE_VIEW_SPEF := $(TILE_VIEWS)/$(TILE).spef
+
+$(TILE_VIEW_SPEF): $(TILE_KEYS)/views.key | $(TILE_FINAL).odb
+	@mkdir -p $(TILE_VIEWS)
+	EXTRACT_DEF=$(TILE_FINAL).def EXTRACT_MACRO_LEFS= EXTRACT_OUT=$@ \
+	$(EXTRACTION) flow/common/extract.tcl > $(TILE_LOGS)/views_extract.log 2>&1 || { tail -20 $(TILE_LOGS)/views_extract.log; rm -f $@; exit 1; }
+	@! grep -E '^\[ERROR' $(TILE_LOGS)/views_extract.log || { rm -f $@; exit 1; }
+
+$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_KEYS)/views.key | $(TILE_FINAL).odb $(TILE_VIEW_SDC) $(TILE_VIEW_SPEF)
 	FLOW_LEVEL=$(TILE) FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_IN=$(TILE_FINAL).odb FLOW_VIEWS=$(TILE_VIEWS) \
-	FLOW_VIEW_SDC=$(TILE_VIEW_SDC) FLOW_SPEF=$(TILE_FINAL).spef FLOW_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_THREADS=$(LAYOUT_THREADS) \
+	FLOW_VIEW_SDC=$(TILE_VIEW_SDC) FLOW_SPEF=$(TILE_VIEW_SPEF) FLOW_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_THREADS=$(LAYOUT_THREADS) \
 	$(call layout,flow/$(TILE)/views.tcl,$(TILE_LOGS)/views_$*.log) || { tail -20 $(TILE_LOGS)/views_$*.log; rm -f $@; exit 1; }
 
 # the typical session also writes the abstract, the netlist and the constraints as read
