@@ -65,7 +65,10 @@ testbenches name them, with the tile's runs marked "tile" and the top's "top".
      - Accepted UIs and checked bits are counted in 56 bits.
      - tile ``test=regs``: both halves of each wide counter read through the
        shadow capture. The carry past bit 31 needs 2^27 words, more than
-       the testbench runs, and is not simulated.
+       the testbench runs, and is not simulated. It is proved by the counter
+       proofs (``make formal``) for the tile's wide and class counters and the
+       top's 48-bit total, with each proof seen to fail on planted faults
+       (``make formal-faults``).
    * - R7
      - After a write, ``core_rst_n`` alone clears the core half's toggle state
        while the APB half still holds its request, so the old write is

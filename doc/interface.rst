@@ -586,7 +586,7 @@ Global registers
      - ``ERR_TOTAL_LO``, ``ERR_TOTAL_HI``
      - ro
      - 0
-     - 48-bit sum of all lanes' ``err_count``. A read of the low word latches the high word, which the next read of ``ERR_TOTAL_HI`` returns.
+     - 48-bit sum of all lanes' ``err_count``. A read of the low word latches the high word, which the next read of ``ERR_TOTAL_HI`` returns. The carry out of bit 15 reaches the upper bits one cycle after the addition, and a read in that cycle still returns the complete total. The low word then holds bits ``[31:0]`` with the carry, and the latched high word holds bits ``[47:32]`` with the carry, so the two reads give one 48-bit value.
    * - 0x0028
      - ``ERR_CMD``
      - wo

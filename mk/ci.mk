@@ -7,7 +7,7 @@ CI_CORES ?= 4
 
 .PHONY: ci ci-function-tile ci-function-top ci-early-tile ci-early-top top-signoff signoff-checks
 
-ci: model-test ci-function-tile ci-function-top tile-ci ci-early-tile top-ci ci-early-top
+ci: model-test formal ci-function-tile ci-function-top tile-ci ci-early-tile top-ci ci-early-top
 
 ci-function-tile:
 	$(SIGNOFF) run signoff/lane_tile.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_OUT)/function_tile
