@@ -70,6 +70,11 @@ check whose inputs exist and names the ones it left out.
      - within 25 ps
      - tile budgets, which carry this offset
      - ``check-flat-timing``
+   * - tile timing model
+     - slack of the worst paths across the tile boundary timed with the tile's Liberty view, less their flat slack, in ``func``, ``bist`` and ``shift`` at SS and FF
+     - setup at most +25 ps, hold at most +8 ps
+     - tile port budgets, clocks
+     - ``check-tile-model``
    * - scan shift
      - each chain traced in the final netlist, then a random pattern shifted through it and compared at ``scan_out`` after the chain's length, inverted where the chain inverts
      - every bit, 4 chains in the tile, 16 at the top
@@ -124,6 +129,155 @@ folder holds one file a corner (``SS.spef``, ``FF.spef``). For maps that are
 compared before and after a fix, ``IR_MAP_RUNS`` selects the runs and
 ``IR_MAP_SCALE_MV`` gives both maps the same colour scale.
 
+Tile timing model
+-----------------
+
+The top's sign-off times each tile as its Liberty view of the corner, which is
+written from the tile's layout with the tile's ``func`` constraints less the
+driving cells, and does not compare that view with the tile's layout.
+``check-tile-model`` compares it with flat timing. In each mode at SS and FF,
+a first timer session reads both final netlists and their parasitics as the
+flat run does, and selects the 50 worst setup and the 50 worst hold paths into
+the tile's input pins and out of its output pins, one path for each start, tile
+pin and end as seen from the top. A second session reads the top's netlist and
+parasitics with the tile's view of the same corner and the same constraints,
+and times the same pairs.
+
+A pin of the view stands for every register behind it, so each pair is formed
+as below. The flat path of a pair can therefore end or start at another
+register of the tile than the selected path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - flat path
+     - path with the view
+   * - into the tile
+     - worst path from the top's start through the tile pin to any register
+       of the tile
+     - from the top's start to the tile pin, checked by the pin's setup or
+       hold arc
+   * - out of the tile
+     - worst path from any register of the tile through the tile pin to the
+       top's end
+     - from the tile's clock pin through its clock-to-output arc and the tile
+       pin to the top's end
+
+The difference is the slack with the view less the flat slack. A positive
+difference means that the view is optimistic and can hide a miss at the top.
+``table.rpt`` under ``build/checks/tile_model/<mode>_<corner>`` lists every pair
+with its start, tile pin, end, both slacks and the difference, followed by the
+largest difference of setup and of hold. The check fails when the largest
+difference exceeds its bound, when a flat path cannot be paired with a tile pin
+or timed with the view, and when a session stops or leaves out a section of its
+report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bound on the difference
+   * - setup
+     - +25 ps
+   * - hold
+     - +8 ps
+
+The tile's port budgets carry 25 ps at every port for the tile's registers to
+be clocked away from the top's mean arrival (Specification, section "Tile port
+budgets"). The view folds the tile's clock latency into its arcs, so an error
+in an arc shifts the tile's registers in time as seen from the top, as such an
+offset does, and the setup bound is 25 ps. Hold has only the 8 ps of hold
+uncertainty as its margin against what the timing does not model
+(Specification, section "Clocks"). A view that is more optimistic than that
+uses up the whole margin, so the hold bound is 8 ps. The flat run still judges
+the real slack of every path, and the bounds only limit how far the view may
+differ from it.
+
+The timer keeps a limited number of path objects in one session, so each check
+of the flat side runs in a session of its own. ``TILE_MODEL_PATHS`` sets the
+number of paths of each check and direction (50), and above about 100 a
+session stops and the check fails. ``CHECK_TILE_VIEWS`` selects another folder
+of views and ``TILE_MODEL_DIR`` another output folder, which is how a planted
+fault is shown to fail.
+
+On the layouts signed off in commit 0fd28d6 the check fails on hold at SS. The
+views are written from the parasitics of the flow's own extraction, whose wire
+capacitance is about 14% above that of the sign-off extraction that the flat
+run reads. The clock-to-output arcs of the view are therefore slower than the
+flat paths. Hold out of the tile is optimistic by 4.6 to 8.1 ps at SS and 2.3
+to 3.9 ps at FF, and setup out of the tile is pessimistic by 2.1 to 9.8 ps.
+Views written in a scratch folder from the sign-off parasitics of each corner
+gave differences of -2.9 to +1.5 ps in ``func`` at SS and FF.
+
+Hand-off simulations
+--------------------
+
+``make handoff-sims`` runs the memory BIST and the scan chains through the
+routed netlists of both sign-off runs (``layout/final.v`` of
+``TILE_SIGNOFF_RUN`` and ``TOP_SIGNOFF_RUN``), in four states with the kit's
+cell models and without timing. The top's eight tile instances take the tile's
+routed netlist, and the SRAMs take the project's model with stuck-at fault
+injection, which is the only fault type that the model offers. There is no
+fallback to a netlist of the flow. A missing netlist, a simulator error or a
+wrong result fails the target, and the logs are kept under ``build/handoff``.
+
+``sim-bist-netlist`` runs the top bench with ``test=bist`` on the netlist. The
+bench plays the BIST cases of the model through APB, compares every
+``BIST_STATUS``, ``BIST_POINT`` and log entry with the expected values, and
+checks ``mbist_done`` and ``mbist_fail`` against the status at the end of
+every run. Because the bench counts its errors and does not stop, the target
+passes only on its ``BENCH PASS`` line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - injected faults
+     - runs
+     - expected result
+   * - ``clean``
+     - none
+     - new, repeat
+     - ``mbist_done`` high, ``mbist_fail`` low, empty log
+   * - ``two_faults``
+     - SRAM 1 address 17 bit 5 stuck at 1, SRAM 2 address 200 bit 63 stuck
+       at 0
+     - new
+     - 5 entries in order of points
+   * - ``background``
+     - background 0xA5C30F96, SRAM 3 address 255 bits 40 and 3 stuck at 1,
+       SRAM 0 address 0 bit 0 stuck at 0
+     - new, repeat
+     - 7 entries in both runs, no stored point
+   * - ``r1_sequence``
+     - 11 stuck bits in all four SRAMs
+     - new, then 3 repeats
+     - 8, 8, 8 and 7 entries, each stored point past the last, 31 failures
+       logged once each
+
+``sim-scan-netlist`` traces the chains of each level as ``check-scan`` does and
+runs the scan bench twice on each level. The length run shifts the random
+pattern of ``check-scan``, fills every chain with zeros and then shifts in a
+single one. The cycle in which it reaches ``scan_out`` must equal the traced
+length, and no other bit may differ from the fill. The stuck run forces the
+output net of one flop in each chain, to 0 in even chains and 1 in odd chains.
+The flops are spread evenly from the first flop of chain 0 to the last flop of
+the last chain, and they reach into the tiles at the top.
+
+For the stuck run each chain is filled with zeros, the forces are applied, and
+the chain is unloaded while ones are shifted in. The forces are then released
+and the same is done with the fills swapped. A flop at position ``p`` (1 at
+``scan_in``) of a chain of ``L`` flops turns one unload to the stuck level at
+unload cycle ``L - p``, and the other stays at its fill level up to cycle ``L``.
+The bench infers ``p`` from the first cycle and passes when every chain shows
+this pattern and the inferred position equals the forced one.
+
+``HANDOFF_TILE_NETLIST`` and ``HANDOFF_TOP_NETLIST`` select other netlists.
+``HANDOFF_TILE_CHAINS`` and ``HANDOFF_TOP_CHAINS`` give another table of chain
+lengths to compare against, and ``HANDOFF_BIST_ROOT`` another folder that
+holds ``tests/cases/bist``, which is how a planted fault is shown to fail.
+
 Results
 -------
 
@@ -174,6 +328,10 @@ the top's netlist was linked with the tile's.
      - both
      - pass: the tiles' mean arrivals lie at most 13.3 ps (SS) and 5.1 ps (FF) ahead of the top's mean. The layout before the tile branch was balanced tile by tile failed with 30.0 ps at SS (``runs/05_top_signoff_offset_and_scan.rst``)
      - as flat slack
+   * - tile timing model
+     - both
+     - fail on hold at SS: largest difference +8.13 ps in ``func``, ``bist`` and ``shift``, from ``snap_record[7]`` of tile 0 into the snapshot controller; hold at FF +3.9 ps; setup -0.5 ps (SS) and -0.3 ps (FF), so the view is pessimistic on every setup pair; 100 pairs of each check in each mode and corner
+     - tile views the top was signed off with, as flat slack
    * - IR maps
      - tile
      - drawn: worst static drop 1.54 mV on VDD and 1.39 mV on VSS
@@ -187,3 +345,138 @@ The top's flow reports the tiles' mean offset from the tiles' timing views as
 -20.1 ps at SS and +10.7 ps at FF, averaged over the eight tiles. The flat run
 averages -22.2 ps and +1.3 ps, and the tiles spread over 16 ps at SS and 30 ps
 at FF. The offset must be balanced per tile to meet the plan.
+
+Counter proofs
+--------------
+
+The accepted-UI counter first carries past bit 31 after 2^27 words, and the
+error counts later still. No simulation reaches that, so the carries of the
+tile's counters and of the top's error total are proved formally.
+``make formal`` runs one proof on ``lane_counters`` and one on
+``err_aggregate`` with SymbiYosys. Each proof instantiates the unchanged RTL in
+a property wrapper under ``tb/formal``, beside a reference model that counts in
+plain wide arithmetic, and asserts in every cycle that the unit's counts and
+outputs equal the reference.
+
+The solver starts from any state in which the unit's counts equal the
+reference. That set holds the state after reset and every state reached later.
+k-induction then shows that no cycle can break the equality, so the proof holds
+for every count and every carry, the wraps included, and is not limited to a
+depth. Both proofs use the SMT engine with Z3. Yices is not used, because the
+installed version can pass a false property on wide sums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - property, in every cycle
+   * - ``lane_counters``
+     - ``ui_count`` and ``checked``, held as word counts in bits ``[55:5]``,
+       equal 32 times the accepted and the locked words, modulo 2^56
+   * - ``lane_counters``
+     - ``errors`` equals the sum of ``word_errors`` over accepted words, modulo
+       2^48
+   * - ``lane_counters``
+     - each class counter equals its error bits, or all ones from 2^32 - 1 on
+   * - ``lane_counters``
+     - a capture copies all eleven counts to the shadows in one cycle, with
+       the counts before a clear of the same cycle
+   * - ``lane_counters``
+     - after a clear every counter is 0, also when a word finished in the
+       clear's cycle
+   * - ``err_aggregate``
+     - the adder tree gives the sum of the eight ``err_count`` three cycles
+       later
+   * - ``err_aggregate``
+     - the total, with the carry still pending into the upper part, equals the
+       sum of the words modulo 2^48
+   * - ``err_aggregate``
+     - the response to ``ERR_TOTAL_LO`` is bits ``[31:0]`` of that total, and
+       ``ERR_TOTAL_HI`` then returns bits ``[47:32]`` of the same total
+   * - ``err_aggregate``
+     - ``LOCK_SUMMARY`` returns ``err_locked`` of two cycles before, and every
+       other access returns 0
+   * - ``err_aggregate``
+     - after an ``ERR_CMD`` clear the total is 0, also when a word was added in
+       the clear's cycle
+
+The counters and shadows of the tile sit behind clock gates. The proof clocks
+the unit with a core clock that changes at every solver step, and models the
+kit's ICG cell by its function, a latch that is open while the clock is low and
+an AND gate. The kit's own model is built from user-defined primitives, which
+the formal front end cannot read. ``scan_enable`` is held low, because a shift
+opens every gate. The inputs of both units come from free registers on the core
+clock. At the top this allows an access in every cycle, which includes every
+sequence that the bridge issues. The unit decodes word addresses of the global
+page, 0x08 to 0x0A for the registers at 0x0020 to 0x0028.
+
+Each proof also has a cover task, which must reach every case below from its
+start state. It shows that the assumptions leave these cases open, so a proof
+cannot pass by excluding them.
+
+- carries past bit 31 of ``ui_count``, ``checked`` and ``errors``
+- the wrap of ``ui_count`` and ``errors``
+- the saturation of a class counter
+- a capture and a clear in one cycle, and a clear with a word
+- a read of ``ERR_TOTAL_LO`` while the carry is pending, also where the carry
+  changes bit 32, and a read of ``ERR_TOTAL_HI`` right after that low read
+- the carry into bit 32 of the total, and the wrap of the total
+
+``make formal`` passes only when every task ends with the status PASS. UNKNOWN,
+which a failed induction gives, a time-out, an error and a missing status fail
+the target. Each task has a limit of 300 s, and ``FORMAL_WALL`` (600 s) ends a
+run that hangs.
+
+``make formal-faults`` applies each sed script under ``tests/cases/formal`` to
+a copy of its unit under ``build/formal/faults``, runs the same proof on the
+copy, and passes only when the proof ends with FAIL. A script that leaves the
+unit unchanged fails the target. Every fault below gave a counterexample at
+the first clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - failed assertion
+   * - ``errors`` counter 32 bits wide
+     - ``errors`` against the reference
+   * - ``checked`` counter ending at bit 31
+     - ``checked`` against the reference
+   * - clear does not open the counters' clock gate
+     - a counter against the reference
+   * - class counters wrap instead of saturating
+     - class counter against the reference
+   * - upper part read without the pending carry
+     - latched high word and read data
+   * - high word latched without the pending carry
+     - latched high word
+   * - clear keeps the pending carry
+     - total against the reference
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - result
+     - time
+   * - ``lane_counters``, prove, depth 4 steps (2 cycles)
+     - PASS, base case and induction
+     - 22 s
+   * - ``lane_counters``, cover
+     - PASS, 8 cases
+     - 1 s
+   * - ``err_aggregate``, prove, depth 3 cycles
+     - PASS, base case and induction
+     - 2 s
+   * - ``err_aggregate``, cover
+     - PASS, 6 cases
+     - 1 s
+   * - ``make formal-faults``
+     - PASS, 7 of 7 faults caught
+     - 10 s
+
+``make formal`` took 25 s on a machine shared with other runs, with at most two
+solver processes at a time. The proofs leave out ``snap_errors`` and
+``err_count`` of ``lane_counters``, the shift mode, and the other units of both
+levels. ``make checks`` and the CI run ``make formal``; ``make formal-faults``
+is run by hand.

@@ -32,9 +32,11 @@ CHECK_TILE_RTL ?= $(call design_files,designs/lane_tile.json)
 CHECK_TOP_RTL ?= $(call design_files,designs/bert_top.json)
 CHECK_TOP_ALL_RTL = $(CHECK_TOP_RTL) $(filter-out $(CHECK_TOP_RTL),$(CHECK_TILE_RTL))
 
-CHECK_TARGETS := check-layout-tile check-layout-top check-flat-timing check-scan check-reset-x check-ir-maps
+CHECK_TARGETS := check-layout-tile check-layout-top check-flat-timing check-scan check-reset-x check-ir-maps check-tile-model \
+	check-ir-combined
 CHECK_STEPS := check-layout-tile check-layout-top check-reset-x-tile-rtl check-reset-x-top-rtl \
-	check-reset-x-tile-netlist check-scan-tile check-reset-x-top-netlist check-scan-top check-flat-timing check-ir-maps
+	check-reset-x-tile-netlist check-scan-tile check-reset-x-top-netlist check-scan-top check-flat-timing check-ir-maps \
+	check-tile-model check-ir-combined formal
 
 .PHONY: checks $(CHECK_TARGETS) check-scan-tile check-scan-top \
 	check-reset-x-tile-rtl check-reset-x-top-rtl check-reset-x-tile-netlist check-reset-x-top-netlist
@@ -76,6 +78,36 @@ check-flat-timing:
 		done; \
 	done; \
 	echo "FLAT TIMING $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
+
+# the tile's liberty views against flat timing on the worst paths across the tile boundary
+CHECK_TILE_VIEWS ?= build/lane_tile/views
+TILE_MODEL_DIR ?= $(CHECK_DIR)/tile_model
+TILE_MODEL_SCRATCH ?= build/tile_model
+TILE_MODEL_PATHS ?= 50
+TILE_MODEL_SETUP_BOUND ?= 25
+TILE_MODEL_HOLD_BOUND ?= 8
+
+check-tile-model:
+	@rm -rf $(TILE_MODEL_DIR)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+		for corner in $(FLAT_CORNERS); do \
+			out=$(TILE_MODEL_DIR)/$${mode}_$${corner}; \
+			mkdir -p $$out; \
+			for session in flat_setup flat_hold model; do \
+				TILE_MODEL_MODE=$$mode TILE_MODEL_CORNER=$$corner TILE_MODEL_SESSION=$$session TILE_MODEL_OUT=$$out \
+				TILE_MODEL_TOP=bert_top TILE_MODEL_TILE=lane_tile TILE_MODEL_PATHS=$(TILE_MODEL_PATHS) \
+				TILE_MODEL_TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_MODEL_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+				TILE_MODEL_TOP_SPEF=$(CHECK_TOP_SPEF) TILE_MODEL_TILE_SPEF=$(CHECK_TILE_SPEF) \
+				TILE_MODEL_VIEWS=$(CHECK_TILE_VIEWS) TILE_MODEL_SDC_DIR=$(FLAT_SDC_DIR) \
+				TILE_MODEL_PAIRS="$$out/flat_setup.txt $$out/flat_hold.txt" TILE_MODEL_SCRATCH=$(TILE_MODEL_SCRATCH) \
+				$(call CHECK_TIMER_RUN,scripts/checks/tile_model.tcl,$$out/$$session.log) > /dev/null 2>&1 || status=1; \
+			done; \
+			$(CHECK_PYTHON) scripts/checks/tile_model.py $$out \
+				--setup-bound $(TILE_MODEL_SETUP_BOUND) --hold-bound $(TILE_MODEL_HOLD_BOUND) || status=1; \
+		done; \
+	done; \
+	echo "TILE MODEL $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
 
 # scan shift through every chain of the final netlists
 check-scan: check-scan-tile check-scan-top
@@ -129,15 +161,29 @@ check-ir-maps:
 			$(if $(IR_MAP_SCALE_MV),--scale-mv $(IR_MAP_SCALE_MV)) || exit 1; \
 	done
 
+# drop that the tiles' cells see: the top's drop at each tile plus the tile's own, at 1.25 times virus power
+IR_COMBINED_SCALE ?= 1.25
+IR_COMBINED_REPORT := $(CHECK_DIR)/ir_combined.rpt
+
+check-ir-combined:
+	@test -n "$(CHECK_TOP_DEF)" || { echo "FAIL no DEF of the top"; exit 2; }
+	@test -n "$(CHECK_TILE_ABSTRACT)" || { echo "FAIL no abstract of the tile"; exit 2; }
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_PYTHON) scripts/checks/ir_combined.py --top-ir $(TOP_SIGNOFF_RUN)/ir --tile-ir $(TILE_SIGNOFF_RUN)/ir \
+		--top-def $(CHECK_TOP_DEF) --tile-lef $(CHECK_TILE_ABSTRACT) --scale $(IR_COMBINED_SCALE) > $(IR_COMBINED_REPORT); \
+		status=$$?; cat $(IR_COMBINED_REPORT); exit $$status
+
 # every check whose inputs exist
-checks_ready = \
+checks_ready = formal \
 	$(if $(CHECK_TILE_DEF),check-layout-tile) \
 	$(if $(and $(CHECK_TOP_DEF),$(CHECK_TILE_ABSTRACT)),check-layout-top) \
 	$(if $(wildcard designs/lane_tile.json),check-reset-x-tile-rtl) \
 	$(if $(wildcard designs/bert_top.json),check-reset-x-top-rtl) \
 	$(if $(wildcard $(CHECK_TILE_NETLIST)),check-reset-x-tile-netlist check-scan-tile) \
 	$(if $(and $(wildcard $(CHECK_TOP_NETLIST)),$(wildcard $(CHECK_TILE_NETLIST))),check-reset-x-top-netlist check-scan-top check-flat-timing) \
-	$(if $(strip $(IR_MAP_RUNS)),check-ir-maps)
+	$(if $(and $(wildcard $(CHECK_TOP_NETLIST)),$(wildcard $(CHECK_TILE_NETLIST)),$(wildcard $(CHECK_TILE_VIEWS)/lane_tile_*.lib)),check-tile-model) \
+	$(if $(strip $(IR_MAP_RUNS)),check-ir-maps) \
+	$(if $(and $(wildcard $(TILE_SIGNOFF_RUN)/ir),$(wildcard $(TOP_SIGNOFF_RUN)/ir)),check-ir-combined)
 
 checks: $(checks_ready)
 	@echo "checks run: $(strip $(checks_ready))"
