@@ -5,8 +5,8 @@ import sys
 
 import bist
 import lane
-from channel import (UI_PER_WORD, Channel, Stimulus, bit_noise_samples, constant_samples, prbs_bits,
-                     split_words)
+from channel import (UI_PER_WORD, Channel, PrbsGenerator, Stimulus, bit_noise_samples, constant_samples,
+                     prbs_bits, split_words)
 from lane import (ADAPT_CTRL, CHK_CTRL, CMD, CMD_RESYNC, CTLE_CFG, CTLE_CODE, LEVEL, LOL_CFG, MU, STATUS,
                   TAP1, TAP2, TAP3, COUNTER_REGISTERS)
 
@@ -463,6 +463,53 @@ def case_mismatch():
     return model
 
 
+def fitting_sequences(decisions, previous):
+    """Sequences whose recurrence the word fits in hunt, with either inversion."""
+    joined = previous + decisions
+    fits = []
+    for sequence, (first, second) in lane.SEQUENCES.items():
+        parity = [joined[UI_PER_WORD + i] ^ joined[UI_PER_WORD + i - first] ^ joined[UI_PER_WORD + i - second]
+                  for i in range(UI_PER_WORD)]
+        if not any(parity) or all(parity):
+            fits.append(sequence)
+    return fits
+
+
+def case_seeded():
+    head_words = 12
+    tail_words = 20
+    stimulus = Stimulus()
+    stimulus.write(CHK_CTRL, 1)
+    handovers = []
+    offset = 0
+    for order, code, seed in ((7, 0, 79), (31, 2, 319)):
+        bits = prbs_bits(order, head_words * UI_PER_WORD, skip=seed)
+        bits += PrbsGenerator(15, bits[-15:]).bits(tail_words * UI_PER_WORD)
+
+        # an error in the second-last word leaves it unfit for every sequence, so the last word is
+        # taken in hunt whatever an earlier word loaded
+        errors = word_errors(head_words - 2, [0])
+        if offset:
+            stimulus.write(CMD, CMD_RESYNC)
+        stimulus.comment("PRBS%d for %d words, then PRBS15 seeded by its last 15 bits, error UI %d"
+                         % (order, head_words, errors[0]))
+        stimulus.words(clean_words(bits, errors, seed))
+        stimulus.words([dead_word(-32)] * 3)
+        handovers.append((offset + head_words - 1, code))
+        offset += head_words + tail_words + 3
+    model = lane_case("seeded15", stimulus)
+
+    for word, code in handovers:
+        before = model.decisions[word - 1]
+        require(fitting_sequences(before, model.decisions[word - 2]) == [], "seeded15: word %d fits" % (word - 1))
+        require(fitting_sequences(model.decisions[word], before) == [code],
+                "seeded15: word %d fits %r" % (word, fitting_sequences(model.decisions[word], before)))
+        require(model.checks[word].state == lane.HUNT, "seeded15: word %d left hunt" % word)
+    require(model.locks == [(word + 2, 1, 0) for word, _ in handovers], "seeded15: locks %r" % model.locks)
+    require(counted_errors(model) == 0, "seeded15: errors were counted")
+    return model
+
+
 # memory BIST cases
 
 def bist_lines(background, faults, runs):
@@ -557,6 +604,7 @@ def main():
     case_margin("margin31", 31, seed=313)
     case_margin("margin_gaps", 31, seed=317, gaps=True)
     case_mismatch()
+    case_seeded()
 
     case_bist_clean()
     case_bist_two_faults()

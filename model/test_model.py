@@ -154,6 +154,22 @@ class CheckerTest(unittest.TestCase):
         self.assertEqual(model.locks[0][1:], (2, 1))
         self.assertEqual(sum(model.error_counts), 3)
 
+    def test_programmed_sequence_waits_for_its_own_fit(self):
+        bits = prbs_bits(7, 2 * 32)
+        bits += PrbsGenerator(15, bits[-15:]).bits(3 * 32)
+        words = [bits[start:start + 32] for start in range(0, len(bits), 32)]
+        for poly, expected in ((1, [lane.HUNT, lane.HUNT, lane.VERIFY, lane.LOCKED, lane.LOCKED]),
+                               (3, [lane.HUNT, lane.VERIFY, lane.HUNT, lane.VERIFY, lane.LOCKED])):
+            checker = lane.Checker()
+            previous = [0] * 32
+            states = []
+            for word in words:
+                checker.process(word, previous, poly, 0, 16)
+                states.append(checker.state)
+                previous = word
+            self.assertEqual(states, expected)
+            self.assertEqual(checker.sequence, 1)
+
     def test_snap_events(self):
         bits = prbs_bits(7, 60 * 32)
         errors = [20 * 32 + ui for ui in range(0, 32, 2)] + [21 * 32 + ui for ui in range(1, 32, 2)]

@@ -677,6 +677,7 @@ module lane_tile_tb;
     play_case("margin31");
     play_case("inverted");
     play_case("load_error");
+    play_case("seeded15");
     fit_positions();
 
     // eight errors in every checked word, rotating so that every UI meets every class
