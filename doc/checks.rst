@@ -278,6 +278,80 @@ this pattern and the inferred position equals the forced one.
 lengths to compare against, and ``HANDOFF_BIST_ROOT`` another folder that
 holds ``tests/cases/bist``, which is how a planted fault is shown to fail.
 
+Synchronizer settling
+---------------------
+
+All other builds of the top bench use the ideal synchronizer cell. ``make
+sim-settling`` builds it with a model of the synchronizer cell
+(``tb/models/sync_cell_settling.sv``) in place of ``rtl/lib/sync_cell.sv`` and
+runs ``test=reset_core``, ``test=reset_apb`` and ``test=reset_both`` with 16
+seeds (``SETTLING_SEEDS``). At each change of its input the model takes the new
+value into its first stage at the first clock edge or, drawn at random from
+the seed, one edge later, which is the cycle that a metastable first stage can
+cost. All four synchronizers of the bridge are replaced: the request and
+acknowledge toggles of three stages and the two reset status crossings of two.
+
+Each of the three tests ends with a sweep that asserts its resets, each at its
+minimum length, in every core cycle of one write and of one read from the setup
+phase to the end of the transfer (88 offsets). The next access starts in the
+first APB cycle after the release, or after the swept access where that ends
+later. Every offset runs once with an even and once with an odd number of
+completed accesses since the last reset, so that the reset finds both handshake
+toggles in either state. The writes go to ``CTLE_CODE`` of lane 3, because
+``ctle_code`` shows every write that takes effect, also one that a core reset
+clears a few cycles later. The sweep fails on:
+
+- a write that completes normally and never shows at ``ctle_code`` (lost), or
+  shows twice (repeated), or shows after the release,
+- a read that completes normally with data other than its register's, or with
+  ``apb_pslverr`` and data other than 0,
+- an access after the release that ends with ``apb_pslverr`` where the core
+  domain was not reset, or a write after the release that does not show
+  exactly once after a normal end and never after ``apb_pslverr``.
+
+The APB reset alone leaves the tiles running, so its sweep turns on CTLE
+adaptation with a threshold of 1 and feeds lane 3 constant samples. The code
+then climbs by one step a word, and a repeated write lands on a code that has
+moved and shows as a second arrival. A write repeated onto a code that stands
+still leaves no trace at the pins.
+
+The settling runs are built with ``SYNC_SETTLING`` defined, which lets a write
+that the core carried out before ``core_rst_n`` fell complete normally up to 5
+APB cycles after the falling edge, as Interface, section "Resets" allows. The
+bench with the ideal cell keeps the bound of 4 cycles.
+
+``make sim-settling-fault`` runs the same tests on four seeds with a scratch
+copy of the bridge under ``build/settling/fault``, in which both toggles have
+two stages, as many as the reset status. It passes only when a run fails with
+a lost or repeated write or a read of another access's data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+     - result
+     - time
+   * - ``sim-settling``
+     - 48 (3 tests, seeds 1 to 16)
+     - pass
+     - 86 to 115 s
+   * - ``sim-settling-fault``
+     - 12 (3 tests, seeds 1 to 4)
+     - fault seen in 8 runs: after a core reset, writes lost and reads that
+       return the previous read's data (every seed), after an APB reset,
+       repeated writes (every seed). Both resets together hold both halves in
+       reset, and no run failed there.
+     - 21 s
+
+With ideal synchronizers the same faulty bridge passes all three tests (seeds
+1 and 2), so the fault shows only through the settling model. The R7 sweep of
+``test=reset_core`` also ran under the model and found writes that the core
+domain had carried out before the reset completing normally more than 4 APB
+cycles after ``core_rst_n`` fell (44.4 ns in the case traced), past the bound
+that the bench then allowed. Interface, section "Resets", now gives 5 cycles,
+and the bench checks that.
+
 Results
 -------
 

@@ -172,10 +172,18 @@ testbenches name them, with the tile's runs marked "tile" and the top's "top".
      - S
      - Each toggle passes one more synchronizer stage than the reset status,
        and the toggles are ignored after a status change.
-     - top ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``: the
-       reset swept across every cycle of a bridge transfer. No test varies the
-       synchronizers' settling time, so the ordering itself rests on the
-       construction.
+     - top ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``: each
+       reset alone and both together at their minimum length, in every core
+       cycle of a write and of a read, with an access in the first APB cycle
+       after the release. ``make sim-settling`` runs them with synchronizers
+       that settle one cycle late at random (16 seeds), and
+       ``make sim-settling-fault`` shows that toggles of two stages fail them.
+       The settling runs first failed the R7 bound of 4 APB cycles for a
+       normal completion after ``core_rst_n`` falls: a late core status lets
+       an access carried out before the edge complete in the fifth cycle.
+       No write was lost or repeated. Interface, section "Resets", now gives
+       5 cycles, which the settling runs check, and the bench with ideal
+       synchronizers still checks 4.
    * - C2
      - One staging register cannot sustain a capture every two cycles, and an
        APB read then lets a record be overwritten before it is written.

@@ -471,9 +471,9 @@ access is a 32-bit word access.
 
 An access to a core-domain register or to snapshot memory completes with
 ``apb_pslverr`` high, reads 0 and has no effect when the core domain is in
-reset at its start or enters reset before it completes. An access that
-completes without ``apb_pslverr`` has taken effect exactly once. Accesses to
-unlisted addresses complete normally, read 0 and have no effect.
+reset at its start or enters reset before it has carried the access out. An
+access that completes without ``apb_pslverr`` has taken effect exactly once.
+Accesses to unlisted addresses complete normally, read 0 and have no effect.
 
 Resets
 ~~~~~~
@@ -489,7 +489,8 @@ Resets
      - Clears the tiles, the snapshot controller, the BIST and the core half of
        the bridge. The APB side keeps running, and answers each access to the
        core domain with ``apb_pslverr``. An access that is waiting when the reset
-       starts completes with ``apb_pslverr``.
+       starts completes with ``apb_pslverr``, unless the core domain has
+       already carried it out (below).
    * - ``apb_rst_n``
      - 6 ``apb_clk`` cycles
      - Clears the APB slave and the APB half of the bridge, which holds
@@ -508,6 +509,13 @@ The windows around a reset, measured at the pins:
   ``core_rst_n`` and 4 ``apb_clk`` cycles after its rising edge completes with
   ``apb_pslverr``, or, if it started in the last 4 cycles of that window,
   either normally or with ``apb_pslverr``. The outcome is one of the two.
+- An access that the core domain carried out before ``core_rst_n`` fell, but
+  that had not completed by then, completes either normally or with
+  ``apb_pslverr``. A normal completion ends at most 5 ``apb_clk`` cycles after
+  the falling edge. The fifth cycle is needed when the first stage of the
+  core status synchronizer takes one cycle more to settle. A write that ends
+  with ``apb_pslverr`` has been undone by the reset, and a ``CTLE_CODE``
+  write can show at ``ctle_code`` until then.
 - An access whose setup phase starts in or after the first ``apb_clk`` cycle
   after ``apb_rst_n`` rises completes normally, after wait states, provided
   the core domain is out of reset.

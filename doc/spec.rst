@@ -212,6 +212,14 @@ takes that toggle as its starting point. This needs four APB cycles. The
 minimum of 6 APB cycles (60 ns) adds two cycles of margin and also spans a whole
 round trip.
 
+A synchronizer whose first stage goes metastable can take one cycle more. The
+core status then reaches the APB half within 30 ns, and the core reset must
+last 35 ns. An acknowledge reaches the APB half's third stage within 42 ns,
+which needs five APB cycles of the APB reset. Both minimum lengths cover this.
+The extra cycle also lets an access that the core carried out just before
+``core_rst_n`` fell complete normally one APB cycle later, at most 5 APB cycles
+after the falling edge (Interface, section "Resets").
+
 After ``core_rst_n`` rises, the core synchronizer and the tile register release
 the core domain within 3 core cycles (2.8 ns), and the cleared status reaches
 the APB half within 3 APB cycles (30 ns, two stages and the phase of the

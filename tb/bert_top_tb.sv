@@ -40,6 +40,11 @@ module bert_top_tb;
   localparam int CORE_RESET_CYCLES = 64;
   localparam int APB_RESET_CYCLES = 6;
   localparam real APB_PERIOD_NS = 10.0;
+`ifdef SYNC_SETTLING
+  localparam int R7_LIMIT_CYCLES = 5;
+`else
+  localparam int R7_LIMIT_CYCLES = 4;
+`endif
   localparam real SCAN_PERIOD_NS = 10.0;
 
   real period_ns = 0.941;
@@ -876,6 +881,8 @@ module bert_top_tb;
     play_round("margin round with gaps");
     round_names = '{"mismatch15", "mismatch15", "mismatch15", "mismatch15", "mismatch15", "mismatch15", "mismatch15", "mismatch15"};
     play_round("PRBS15 round on other sequences");
+    round_names = '{"seeded15", "seeded15", "seeded15", "seeded15", "seeded15", "seeded15", "seeded15", "seeded15"};
+    play_round("PRBS15 round seeded by other sequences");
     apb_write(ERR_CMD, 1);
     apb_read(ERR_TOTAL_LO, low);
     check(low == 0, "ERR_CMD clears the total");
@@ -1327,6 +1334,222 @@ module bert_top_tb;
       fail($sformatf("%s: write ended %s, register reads %h", name, error ? "with apb_pslverr" : "normally", seen));
   endtask
 
+  // resets across one access, at every core cycle from its setup phase to its end
+
+  localparam int ADAPT_CTRL = 'h00;
+  localparam int SWEEP_OFFSETS = 88;
+  localparam int SWEEP_WORDS_PER_PASS = 600;
+  localparam logic [31:0] LOL_CFG_RESET = 32'h0010_0000;
+
+  // Lane 3's ctle_code shows each CTLE_CODE write that takes effect, also one that a core reset then clears.
+  // While the code climbs by adaptation, a step of one is an update and not a write.
+  int code_arrivals [16];
+  realtime code_arrival_time [16];
+  logic [3:0] code_seen = 4'd8;
+  bit code_climbing = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (!$isunknown(ctle_code[15:12]) && ctle_code[15:12] !== code_seen) begin
+      if (!code_climbing || ctle_code[15:12] !== code_seen + 4'd1) begin
+        code_arrivals[ctle_code[15:12]]++;
+        code_arrival_time[ctle_code[15:12]] = $realtime;
+      end
+      code_seen = ctle_code[15:12];
+    end
+  end
+
+  int sweep_normal;
+  int sweep_errors;
+  int sweep_cleared;
+  int sweep_first_normal;
+  int sweep_first_errors;
+  int sweep_count;
+
+  // each reset held for exactly its minimum length from the same start
+  task automatic sweep_reset(bit core, bit apb, output realtime release_time);
+    if (apb) begin
+      apb_rst_n = 1'b0;
+      apb_aborted = 1'b1;
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+    end
+    if (core)
+      core_rst_n = 1'b0;
+    fork
+      if (core) begin
+        #(CORE_RESET_CYCLES * period_ns);
+        core_rst_n = 1'b1;
+      end
+      if (apb) begin
+        #(APB_RESET_CYCLES * APB_PERIOD_NS);
+        apb_rst_n = 1'b1;
+      end
+    join
+    release_time = $realtime;
+  endtask
+
+  // Each offset runs once with an even and once with an odd count of completed accesses since the last reset, so
+  // that the reset finds the handshake toggles of the bridge in both states. A filler read sets the count.
+  task automatic sweep_pass(bit core, bit apb, int offset, bit read, bit odd, string name);
+    logic [31:0] seen;
+    logic [31:0] first_seen;
+    logic [31:0] expected;
+    logic [3:0] code;
+    logic [3:0] first_code;
+    logic [3:0] earlier_code;
+    bit error;
+    bit first_error;
+    bit completed;
+    bit first_completed;
+    realtime release_time;
+    realtime swept_end;
+    realtime bus_free;
+    int iteration;
+    string where;
+
+    iteration = 2 * offset + odd;
+    code = 4'(1 + iteration % 7);
+    first_code = 4'(9 + iteration % 6);
+    where = $sformatf("%s, %s at offset %0d, %s count", name, read ? "read" : "write", offset, odd ? "odd" : "even");
+
+    if ((sweep_count + read) % 2 != odd) begin
+      apb_read(lane_address(6, LOL_CFG), seen);
+      sweep_count++;
+    end
+
+    // a read whose data stays in the bridge, unlike the swept read's (3) and the next read's (LOL_CFG_RESET)
+    if (read) begin
+      apb_expect(SNAP_INTERVAL, 1024, where);
+      sweep_count++;
+    end
+
+    // a replayed write shows as a second arrival when the code has climbed away from it
+    if (!read && code_climbing) begin
+      for (int index = 0; index < SWEEP_WORDS_PER_PASS; index++)
+        push_word(3, 1'b1, {32{6'd31}});
+      repeat (100)
+        if (code_seen != 4'd15)
+          @(posedge core_clk);
+      if (code_seen != 4'd15)
+        fail($sformatf("%s: ctle_code %0d does not climb to 15", where, code_seen));
+    end
+    earlier_code = code_seen;
+    code_arrivals = '{default: 0};
+
+    fork
+      begin
+        if (read)
+          apb_access(1'b0, lane_address(5, CHK_CTRL), 32'h0, seen, error, completed);
+        else
+          apb_access(1'b1, lane_address(3, CTLE_CODE), 32'(code), seen, error, completed);
+        swept_end = $realtime;
+      end
+      begin
+        @(posedge apb_clk);
+        #1.0;
+        core_cycles(offset + 1);
+        #0.2;
+        sweep_reset(core, apb, release_time);
+        sweep_count = 0;
+        wait (!apb_taken);
+        if (read)
+          apb_access(1'b0, lane_address(2, LOL_CFG), 32'h0, first_seen, first_error, first_completed);
+        else
+          apb_access(1'b1, lane_address(3, CTLE_CODE), 32'(first_code), first_seen, first_error, first_completed);
+      end
+    join
+
+    // the swept access, where its requester was not reset with it
+    if (!apb && !completed)
+      fail($sformatf("%s: access not completed", where));
+    sweep_normal += completed && !error;
+    sweep_errors += completed && error;
+    if (read && completed && (error ? seen !== 0 : seen !== 3))
+      fail($sformatf("%s: read ends %s with %h, its register holds 3", where, error ? "with apb_pslverr" : "normally",
+                     seen));
+
+    // the access in the first APB cycle after the release, or after the swept access where the bus still carries it
+    bus_free = release_time > swept_end ? release_time : swept_end;
+    if (apb_setup_time - bus_free > APB_PERIOD_NS)
+      fail($sformatf("%s: next access set up %0.1f ns after the release", where, apb_setup_time - release_time));
+    if (!first_completed)
+      fail($sformatf("%s: access after the release not completed", where));
+    if (first_error && !core)
+      fail($sformatf("%s: access after the APB reset ends with apb_pslverr", where));
+    sweep_first_normal += !first_error;
+    sweep_first_errors += first_error;
+    sweep_count += !first_error;
+    if (read && (first_error ? first_seen !== 0 : first_seen !== LOL_CFG_RESET))
+      fail($sformatf("%s: read after the release ends %s with %h, expected %h", where,
+                     first_error ? "with apb_pslverr" : "normally", first_seen, LOL_CFG_RESET));
+
+    // write effects at the pins, after one more access so that a late replay shows
+    if (!read) begin
+      if (code_climbing)
+        expected = 32'd15;
+      else if (!first_error)
+        expected = 32'(first_code);
+      else if (core)
+        expected = 32'd8;
+      else
+        expected = code_arrivals[code] > 0 ? 32'(code) : 32'(earlier_code);
+      apb_expect(lane_address(3, CTLE_CODE), expected, where);
+      sweep_count++;
+      if (code_seen !== expected[3:0])
+        fail($sformatf("%s: ctle_code %0d, expected %0d", where, code_seen, expected));
+      if (code_arrivals[code] > 1)
+        fail($sformatf("%s: write repeated, %0d arrivals at ctle_code", where, code_arrivals[code]));
+      if (code_arrivals[code] > 0 && code_arrival_time[code] > release_time)
+        fail($sformatf("%s: write took effect %0.1f ns after the release", where,
+                       code_arrival_time[code] - release_time));
+      if (completed && !error && code_arrivals[code] == 0)
+        fail($sformatf("%s: write lost without apb_pslverr", where));
+      sweep_cleared += completed && error && code_arrivals[code] > 0;
+      if (code_arrivals[first_code] != (first_error ? 0 : 1))
+        fail($sformatf("%s: write after the release ends %s and arrives %0d times", where,
+                       first_error ? "with apb_pslverr" : "normally", code_arrivals[first_code]));
+      lane_queue[3].delete();
+    end
+  endtask
+
+  // The APB reset alone leaves the tiles running, so there the code climbs by one step a word (CTLE adaptation,
+  // threshold 1, constant samples) and a repeated CTLE_CODE write lands on a code that has moved.
+  task automatic reset_sweep(bit core, bit apb, string name);
+    realtime release_time;
+    sweep_normal = 0;
+    sweep_errors = 0;
+    sweep_cleared = 0;
+    sweep_first_normal = 0;
+    sweep_first_errors = 0;
+    sweep_reset(core, apb, release_time);
+    sweep_count = 0;
+    apb_cycles(6);
+    apb_write(SNAP_INTERVAL, 1024);
+    apb_write(lane_address(5, CHK_CTRL), 3);
+    apb_write(lane_address(2, LOL_CFG), LOL_CFG_RESET);
+    sweep_count += 3;
+    if (!core) begin
+      apb_write(lane_address(3, CTLE_CFG), 32'h0000_0001);
+      apb_write(lane_address(3, ADAPT_CTRL), 32'h10);
+      sweep_count += 2;
+      code_climbing = 1'b1;
+    end
+
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++)
+      for (int pass = 0; pass < 4; pass++)
+        sweep_pass(core, apb, offset, pass[1], pass[0], name);
+
+    code_climbing = 1'b0;
+    if (!core) begin
+      apb_write(lane_address(3, ADAPT_CTRL), 0);
+      apb_write(lane_address(3, CTLE_CFG), 0);
+    end
+    $display("%s sweep: swept accesses %0d normal, %0d with apb_pslverr (%0d writes shown at ctle_code first)",
+             name, sweep_normal, sweep_errors, sweep_cleared);
+    $display("%s sweep: accesses after the release %0d normal, %0d with apb_pslverr", name, sweep_first_normal,
+             sweep_first_errors);
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] seen;
     bit error;
@@ -1412,7 +1635,9 @@ module bert_top_tb;
       join
       core_cycles(CORE_RESET_CYCLES);
       core_rst_n = 1'b1;
-      if (!error && apb_done_time - reset_time > 4 * APB_PERIOD_NS)
+      // a write carried out before the reset may still complete normally; the settling runs allow the one APB
+      // cycle more that a late core status synchronizer takes
+      if (!error && apb_done_time - reset_time > R7_LIMIT_CYCLES * APB_PERIOD_NS)
         fail($sformatf("offset %0d: write waiting at core reset completes normally", offset));
       apb_cycles(5);
       apb_read(lane_address(3, CTLE_CFG), seen);
@@ -1423,6 +1648,10 @@ module bert_top_tb;
       apb_expect(lane_address(3, MU), 0, $sformatf("offset %0d: read after write", offset));
     end
     check(failures == failures_before, "R7 core reset in every cycle of a bridge write");
+
+    failures_before = failures;
+    reset_sweep(1'b1, 1'b0, "core reset");
+    check(failures == failures_before, "C1 core reset across a write and a read, next access in the first cycle");
   endtask
 
   task automatic run_reset_apb();
@@ -1500,6 +1729,10 @@ module bert_top_tb;
       apb_expect(lane_address(3, CTLE_CFG), previous, $sformatf("offset %0d: no later replay", offset));
     end
     check(failures == failures_before, "R7 APB reset in every cycle of a bridge write");
+
+    failures_before = failures;
+    reset_sweep(1'b0, 1'b1, "APB reset");
+    check(failures == failures_before, "C1 APB reset across a write and a read, next access in the first cycle");
   endtask
 
   // APB reset at its minimum length
@@ -1557,6 +1790,10 @@ module bert_top_tb;
       apb_expect(LOCK_SUMMARY, 32'h40, "lane 6 locks after both resets");
       check(failures == failures_before, $sformatf("both resets at minimum length from random start %0d", start));
     end
+
+    failures_before = failures;
+    reset_sweep(1'b1, 1'b1, "both resets");
+    check(failures == failures_before, "C1 both resets across a write and a read, next access in the first cycle");
   endtask
 
   task automatic run_modes();
