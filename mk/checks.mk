@@ -15,7 +15,7 @@ TOP_SIGNOFF_RUN ?= build/signoff/bert_top
 CHECK_TILE_DEF ?= $(firstword $(wildcard $(TILE_SIGNOFF_RUN)/layout/final.def $(addprefix build/lane_tile/,12_finish.def 11_drt.def 9_repair.def 8_cts.def 7_legalize.def)))
 CHECK_TOP_DEF ?= $(firstword $(wildcard $(TOP_SIGNOFF_RUN)/layout/final.def $(addprefix build/bert_top/,final.def route.def grt.def cts.def resize.def place.def)))
 CHECK_TILE_ABSTRACT ?= $(firstword $(wildcard build/lane_tile/views/lane_tile.lef build/bert_top/provisional/lane_tile.lef))
-CHECK_BUMPS ?= build/bert_top/bumps.txt
+CHECK_BUMPS ?= build/bert_top/reports/bumps.rpt
 check_stage = $(if $(filter %drt.def %finish.def %route.def %final.def,$(1)),routed,placed)
 
 # netlists and parasitics; the top falls back to its flow's output until its sign-off run exists
@@ -36,7 +36,7 @@ CHECK_TARGETS := check-layout-tile check-layout-top check-flat-timing check-scan
 	check-ir-combined
 CHECK_STEPS := check-layout-tile check-layout-top check-reset-x-tile-rtl check-reset-x-top-rtl \
 	check-reset-x-tile-netlist check-scan-tile check-reset-x-top-netlist check-scan-top check-flat-timing check-ir-maps \
-	check-tile-model check-ir-combined formal
+	check-tile-model check-ir-combined formal sim-settling
 
 .PHONY: checks $(CHECK_TARGETS) check-scan-tile check-scan-top \
 	check-reset-x-tile-rtl check-reset-x-top-rtl check-reset-x-tile-netlist check-reset-x-top-netlist
@@ -173,8 +173,26 @@ check-ir-combined:
 		--top-def $(CHECK_TOP_DEF) --tile-lef $(CHECK_TILE_ABSTRACT) --scale $(IR_COMBINED_SCALE) > $(IR_COMBINED_REPORT); \
 		status=$$?; cat $(IR_COMBINED_REPORT); exit $$status
 
+# the committed maps, all red at the same drop; IR_BEFORE_RUN names the tile's run before its strap fix
+IR_IMAGES := doc/images/ir
+IR_IMAGE_SCALE_MV ?= 10
+IR_BEFORE_RUN ?=
+
+.PHONY: ir-images
+
+ir-images:
+	@test -d $(TILE_SIGNOFF_RUN)/ir -a -d $(TOP_SIGNOFF_RUN)/ir || { echo "FAIL no ir folder in both sign-off runs"; exit 2; }
+	$(CHECK_PYTHON) scripts/checks/ir_map.py $(TILE_SIGNOFF_RUN) $(CHECK_DIR)/ir_images/lane_tile --scale-mv $(IR_IMAGE_SCALE_MV)
+	$(CHECK_PYTHON) scripts/checks/ir_map.py $(TOP_SIGNOFF_RUN) $(CHECK_DIR)/ir_images/bert_top --scale-mv $(IR_IMAGE_SCALE_MV) --zoom 1
+	$(if $(IR_BEFORE_RUN),$(CHECK_PYTHON) scripts/checks/ir_map.py $(IR_BEFORE_RUN) $(CHECK_DIR)/ir_images/lane_tile_before --scale-mv $(IR_IMAGE_SCALE_MV))
+	for rail in VDD VSS; do \
+		cp $(CHECK_DIR)/ir_images/lane_tile/$$rail.png $(IR_IMAGES)/lane_tile_after_$$rail.png; \
+		cp $(CHECK_DIR)/ir_images/bert_top/$$rail.png $(IR_IMAGES)/bert_top_$$rail.png; \
+		$(if $(IR_BEFORE_RUN),cp $(CHECK_DIR)/ir_images/lane_tile_before/$$rail.png $(IR_IMAGES)/lane_tile_before_$$rail.png;) \
+	done
+
 # every check whose inputs exist
-checks_ready = formal \
+checks_ready = formal sim-settling \
 	$(if $(CHECK_TILE_DEF),check-layout-tile) \
 	$(if $(and $(CHECK_TOP_DEF),$(CHECK_TILE_ABSTRACT)),check-layout-top) \
 	$(if $(wildcard designs/lane_tile.json),check-reset-x-tile-rtl) \

@@ -7,7 +7,7 @@ CI_CORES ?= 4
 
 .PHONY: ci ci-function-tile ci-function-top ci-early-tile ci-early-top top-signoff signoff-checks
 
-ci: model-test formal ci-function-tile ci-function-top tile-ci ci-early-tile top-ci ci-early-top
+ci: model-test formal sim-settling ci-function-tile ci-function-top tile-ci ci-early-tile top-ci ci-early-top
 
 ci-function-tile:
 	$(SIGNOFF) run signoff/lane_tile.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_OUT)/function_tile
@@ -23,9 +23,10 @@ ci-early-top: top-ci
 
 # whole sign-off of the top, after the tile's own (tile-signoff), then the project's checks
 top-signoff: tile-signoff top
-	$(SIGNOFF) run signoff/bert_top.toml -j 8 --out build/signoff/bert_top
+	$(SIGNOFF) run signoff/bert_top.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/bert_top
 
 signoff-checks: top-signoff
 	$(MAKE) checks
+	$(MAKE) handoff-sims views
 
 SIGNOFF_TARGETS += top-signoff signoff-checks

@@ -146,10 +146,12 @@ tile-views: $(TILE_VIEW_FILES)
 
 # sign-off of the routed tile, with the targets that the sign-off command does not measure
 SIGNOFF ?= signoff
+# a whole run writes its figures to runs/signoff.csv, which the README's table is taken from
+SIGNOFF_RECORD ?= --record
 
 tile-signoff: tile tile-views $(TILE_REPORTS)/floorplan_targets.rpt
 	! grep '^missed' $(TILE_REPORTS)/finish.clock.rpt
-	$(SIGNOFF) run signoff/$(TILE).toml
+	$(SIGNOFF) run signoff/$(TILE).toml -j 8 $(SIGNOFF_RECORD)
 .PHONY: tile-signoff
 
 ALL_TARGETS += tile tile-views
