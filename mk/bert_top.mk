@@ -86,6 +86,13 @@ $(TOP_BUMPS): $(TOP_DIR)/floorplan.odb scripts/flow/bumps.py signoff/bert_top.to
 	$(PYTHON) scripts/flow/bumps.py --def $(TOP_DIR)/floorplan.def --map $@ --check signoff/bert_top.toml || { rm -f $@; exit 1; }
 
 top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_BUMPS)
+
+# the README's picture of the routed top, from its merged GDS
+TOP_IMAGE := doc/images/bert_top.png
+.PHONY: layout-image
+layout-image: $(TOP_DIR)/final.gds
+	$(KLAYOUT_PYTHON) scripts/flow/layout_image.py --gds $(TOP_DIR)/final.gds --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
+		--width 640 --out $(TOP_IMAGE)
 .PHONY: top
 ALL_TARGETS += top
 
