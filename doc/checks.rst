@@ -90,6 +90,24 @@ check whose inputs exist and names the ones it left out.
      - none, a picture for the IR record
      - static IR drop
      - ``check-ir-maps``
+   * - static drop together
+     - the top's drop at each tile plus the tile's own worst drop, and the
+       top's own worst point, at 1.25 times virus power
+     - at most 3% of the supply
+     - static IR drop
+     - ``check-ir-combined``
+   * - counter proofs
+     - carries of the tile's wide and class counters and of the top's error
+       total, for every count
+     - every proof and cover passes
+     - design review R6
+     - ``formal``
+   * - synchronizer settling
+     - the bridge's reset sweeps with synchronizers that settle one cycle late
+       at random
+     - no failed check on 16 seeds
+     - design review C1
+     - ``sim-settling``
 
 The flat run reads the final netlist and the parasitics of each level, the
 tile's once for each of its eight instances, and then each mode's sign-off
@@ -201,14 +219,13 @@ session stops and the check fails. ``CHECK_TILE_VIEWS`` selects another folder
 of views and ``TILE_MODEL_DIR`` another output folder, which is how a planted
 fault is shown to fail.
 
-On the layouts signed off in commit 0fd28d6 the check fails on hold at SS. The
-views are written from the parasitics of the flow's own extraction, whose wire
-capacitance is about 14% above that of the sign-off extraction that the flat
-run reads. The clock-to-output arcs of the view are therefore slower than the
-flat paths. Hold out of the tile is optimistic by 4.6 to 8.1 ps at SS and 2.3
-to 3.9 ps at FF, and setup out of the tile is pessimistic by 2.1 to 9.8 ps.
-Views written in a scratch folder from the sign-off parasitics of each corner
-gave differences of -2.9 to +1.5 ps in ``func`` at SS and FF.
+On the layouts signed off in commit 0fd28d6 the check failed on hold at SS
+by +8.13 ps. Those views were written from the parasitics of the router's own
+extraction, whose wire capacitance is about 14% above that of the sign-off
+extraction that the flat run reads, so their clock-to-output arcs were slower
+than the flat paths. The views now read OpenROAD's extraction, which equals
+the sign-off extraction, and the largest difference is +1.73 ps
+(``runs/07_tile_views_extraction.rst``).
 
 Hand-off simulations
 --------------------
@@ -352,74 +369,6 @@ cycles after ``core_rst_n`` fell (44.4 ns in the case traced), past the bound
 that the bench then allowed. Interface, section "Resets", now gives 5 cycles,
 and the bench checks that.
 
-Results
--------
-
-The table gives the last run of each check, on the layouts signed off in commit 0fd28d6. Every check ran on the sign-off
-outputs of both levels (``layout``, ``parasitics`` and ``ir`` of each run), and
-the top's netlist was linked with the tile's.
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - level
-     - result
-     - input
-   * - layout targets
-     - tile
-     - pass: utilization 67.4%, SLVT 10.1%, 333 pins on their edges, 21,326 routed nets within M1 to M6, supply pins on M6
-     - routed DEF
-   * - layout targets
-     - top
-     - pass: SLVT 0.6%, channels 9.77 um and empty, SRAMs placed as planned, 1,703 pins on their edges, 22,417 routed nets within M1 to M7, bumps at 50 um in a checkerboard
-     - routed DEF
-   * - reset state
-     - tile
-     - pass on RTL and netlist, 44 control bits for 400 cycles
-     - RTL, final netlist
-   * - reset state
-     - top
-     - pass on RTL and netlist, 36 control bits for 400 cycles
-     - RTL, final netlists
-   * - scan shift
-     - tile
-     - pass: 4 chains of 868 flops
-     - final netlist
-   * - scan shift
-     - top
-     - pass: 16 chains of 1,981 to 2,107 flops, each through two tile chains, with one lockup latch (two in chain 7, which carries the APB segment)
-     - final netlists
-   * - flat slack
-     - both
-     - pass in ``func``, ``bist`` and ``shift`` at SS and FF: worst setup +39.0 ps (SS), worst hold +5.9 ps (FF)
-     - final netlists and parasitics
-   * - clock skew
-     - both
-     - pass: 24.4 ps in a tile, 47.5 ps tile to top (SS); 14.1 and 32.1 ps at FF
-     - as flat slack
-   * - clock offset
-     - both
-     - pass: the tiles' mean arrivals lie at most 13.3 ps (SS) and 5.1 ps (FF) ahead of the top's mean. The layout before the tile branch was balanced tile by tile failed with 30.0 ps at SS (``runs/05_top_signoff_offset_and_scan.rst``)
-     - as flat slack
-   * - tile timing model
-     - both
-     - fail on hold at SS: largest difference +8.13 ps in ``func``, ``bist`` and ``shift``, from ``snap_record[7]`` of tile 0 into the snapshot controller; hold at FF +3.9 ps; setup -0.5 ps (SS) and -0.3 ps (FF), so the view is pessimistic on every setup pair; 100 pairs of each check in each mode and corner
-     - tile views the top was signed off with, as flat slack
-   * - IR maps
-     - tile
-     - drawn: worst static drop 1.54 mV on VDD and 1.39 mV on VSS
-     - IR results
-   * - IR maps
-     - top
-     - drawn: worst static drop 9.10 mV on VDD and 8.64 mV on VSS, from the bumps
-     - IR results
-
-The top's flow reports the tiles' mean offset from the tiles' timing views as
--20.1 ps at SS and +10.7 ps at FF, averaged over the eight tiles. The flat run
-averages -22.2 ps and +1.3 ps, and the tiles spread over 16 ps at SS and 30 ps
-at FF. The offset must be balanced per tile to meet the plan.
-
 Counter proofs
 --------------
 
@@ -554,3 +503,105 @@ solver processes at a time. The proofs leave out ``snap_errors`` and
 ``err_count`` of ``lane_counters``, the shift mode, and the other units of both
 levels. ``make checks`` and the CI run ``make formal``; ``make formal-faults``
 is run by hand.
+
+Static drop together
+--------------------
+
+``check-ir-combined`` reads the voltage tables of both sign-off runs
+(``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``), the top's routed DEF for
+the tiles' placements and the tile's abstract for its size. For each tile and
+rail it adds the top's drop at the tile's node to the tile's own worst drop,
+scales the sum by ``IR_COMBINED_SCALE`` (1.25), and judges it against 3% of
+the supply, which it takes as the highest voltage of the top's VDD table
+rounded up to 10 mV. The top's own worst point is judged the same way. A
+missing table, column or tile node fails the check. It was seen to fail with
+a limit of 1% (``--limit-pct 1.0``) and with the top's ``ir`` folder missing.
+
+Results
+-------
+
+The table gives each check of ``make checks`` and ``make handoff-sims`` in the
+``make signoff`` of commit ef6ba15 (``runs/08_final_signoff.rst``). Every check
+ran on the sign-off outputs of both levels (``layout``, ``parasitics`` and
+``ir`` of each run), and the top's netlist was linked with the tile's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - result
+     - input
+   * - layout targets
+     - tile
+     - pass: utilization 67.4%, SLVT 10.1%, 333 pins on their edges, 21,326 routed nets within M1 to M6, supply pins on M6
+     - routed DEF
+   * - layout targets
+     - top
+     - pass: SLVT 1.1%, channels 9.77 um and empty, SRAMs placed as planned, 1,703 pins on their edges, 21,813 routed nets within M1 to M7, bumps at 50 um in a checkerboard
+     - routed DEF, bump map
+   * - reset state
+     - tile
+     - pass on RTL and netlist, 44 control bits for 400 cycles
+     - RTL, final netlist
+   * - reset state
+     - top
+     - pass on RTL and netlist, 36 control bits for 400 cycles
+     - RTL, final netlists
+   * - scan shift
+     - tile
+     - pass: 4 chains of 868 flops
+     - final netlist
+   * - scan shift
+     - top
+     - pass: 16 chains of 1,981 to 2,107 flops, each through two tile chains, with one lockup latch (two in chain 7, which carries the APB segment)
+     - final netlists
+   * - flat slack
+     - both
+     - pass in ``func``, ``bist`` and ``shift`` at SS and FF: worst setup +39.0 ps (SS), worst hold +5.9 ps (FF); across the tile boundary +106.0 ps setup (SS) and +22.8 ps hold (FF, ``shift``)
+     - final netlists and parasitics
+   * - clock skew
+     - both
+     - pass: 24.4 ps in a tile, 35.6 ps tile to top (SS); 14.1 and 23.8 ps at FF
+     - as flat slack
+   * - clock offset
+     - both
+     - pass: the tiles' mean arrivals lie between -2.3 and +8.7 ps (SS) and +0.5 and +8.4 ps (FF) from the top's mean
+     - as flat slack
+   * - tile timing model
+     - both
+     - pass: largest difference +1.00 ps for setup and +1.73 ps for hold (SS), +0.82 and +1.36 ps (FF), in every mode, 100 pairs of each check
+     - tile views, as flat slack
+   * - static drop together
+     - both
+     - pass: 1.42% in the tiles (tile 4, VDD) and 1.63% at SRAM 1 (VDD) at 1.25 times virus power
+     - IR results, routed DEF, tile abstract
+   * - IR maps
+     - tile
+     - drawn: worst static drop 1.54 mV on VDD and 1.39 mV on VSS
+     - IR results
+   * - IR maps
+     - top
+     - drawn: worst static drop 9.11 mV on VDD and 8.66 mV on VSS, from the bumps
+     - IR results
+   * - counter proofs
+     - both
+     - pass: both units proved by k-induction, every cover reached
+     - RTL
+   * - synchronizer settling
+     - top
+     - pass: 48 runs (3 tests on 16 seeds)
+     - RTL
+   * - memory BIST
+     - top
+     - pass: 4 cases, 10 runs, every status, point and log word as expected, the pins checked at every end
+     - final netlists
+   * - scan length and stuck flops
+     - both
+     - pass: 4 and 16 chains at their traced length, every forced flop found at its position
+     - final netlists
+
+``make formal-faults`` (7 of 7 planted faults caught) and
+``make sim-settling-fault`` (lost and repeated writes with two-stage toggles)
+are run by hand and were not part of that run.
+

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``bert_top`` is delivered as one hard macro of about 540 x 150 um in the ASAP7
+``bert_top`` is delivered as one hard macro of 530.50 x 147.03 um in the ASAP7
 PDK, with the eight lane tiles, the four SRAMs and its power mesh inside. It is
 instanced by name with no parameters. Every port is a scalar or a flat packed
 vector, and lane ``n`` of a lane-wide port takes the bits given in Interface,
@@ -128,41 +128,163 @@ straps under the pads. The macro holds no supply pins on its edges.
 
 The macro takes a static drop of at most 1.9% on each rail from the bumps to
 the tiles' supply pins and 0.5% inside a tile, at the power-virus workload. The
-chip's package and bumps are outside that budget. The macro's own virus power
-is estimated at about 90 mW, about 130 mA at 0.7 V.
+chip's package and bumps are outside that budget. At the virus workload the
+macro draws 117 mW (eight tiles of 10.6 mW, the SRAMs at 3 mW each and the top's
+own logic), about 167 mA at 0.7 V.
 
-Hand-off views
---------------
-
-The Makefile builds each view from a clean checkout and the installed tools.
+``make check-ir-combined`` adds the top's drop at each tile to the tile's own
+worst drop, scales the sum to 1.25 times the virus power, and judges it with
+the top's own worst point against the 3% of the specification. The top's
+analysis draws each tile's current at one node, so the top's part is its drop
+at that node.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - the whole macro with the tiles merged, and the SRAMs as empty cells of
-       their outline, since the PDK gives them as abstracts only
-   * - LEF
-     - outline, signal pins on their edges, obstructions up to M9, supply pins
-       on the M9 straps under the bumps
-   * - Liberty
-     - one timing view for each corner (SS and FF)
-   * - netlist
-     - the final routed netlist with scan inserted
-   * - SPEF
-     - parasitics at each corner
-   * - SDC
-     - one constraint set for each mode (``func``, ``bist``, ``shift``)
-   * - tile abstract and timing model
-     - LEF and Liberty of ``lane_tile``, for a chip that places tiles itself
-   * - IR maps
-     - the drop of each rail at the virus workload, before and after the hot
-       spots were cleared
-   * - simulations
-     - the BIST run and the scan shift through every chain, on the final
-       netlist
+   * - rail
+     - top at the worst tile
+     - tile's own worst
+     - together, at 1.25 times
+     - top's own worst, at 1.25 times
+   * - VDD
+     - 6.39 mV (tile 4)
+     - 1.54 mV
+     - 9.91 mV, 1.42%
+     - 11.39 mV, 1.63%, at SRAM 1
+   * - VSS
+     - 5.01 mV (tile 6)
+     - 1.39 mV
+     - 8.00 mV, 1.14%
+     - 10.83 mV, 1.55%, at SRAM 1
+
+The worst point that integration sees is on VDD at SRAM 1 in the north strip
+(199.3, 124.8 um from the macro's south-west corner), 1.63% at 1.25 times the
+virus power, and it rests on the SRAM estimate. Inside the tiles the worst
+point is in tile 4 at (281.1, 15.4 um), 1.42%. Both are within 3%.
+
+The drop maps of each rail at the virus workload are in ``doc/images/ir``,
+drawn by ``make ir-images`` (``scripts/checks/ir_map.py``) on one scale, red at
+10 mV. The tile has maps before and after its strap fix
+(``runs/03_tile_static_drop.rst``). The top's grid has not changed since its
+first routed layout, so no top fix was needed and its map stands alone.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from a clean checkout and the installed tools
+and collects them under ``build/views/lane_tile`` and ``build/views/bert_top``,
+each folder with a ``MANIFEST`` of SHA-256 sums. The top is handed over as its
+routed database, not as an abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - built from
+     - corner or mode
+     - caveats
+   * - ``lane_tile.lef``
+     - the tile's routed database, after its own M6 routing guides along the
+       pin rows are removed
+     - any
+     - abstract with signal pins, obstructions on M1 to M6 and the supply
+       pins on the M6 straps
+   * - ``lane_tile_ss.lib``, ``lane_tile_tt.lib``, ``lane_tile_ff.lib``
+     - the routed tile with its extracted parasitics and the ``func``
+       constraints without the driving cells, one timer session a corner
+     - SS, TT, FF; ``func``
+     - a timing model, not the tile's layout: see "Timing model accuracy"
+   * - ``lane_tile.gds``
+     - the routed DEF merged with the PDK's cell layouts
+     - any
+     -
+   * - ``lane_tile.v``
+     - the routed database
+     - any
+     - scan inserted, fill and tap cells included
+   * - ``lane_tile_ss.spef``, ``_tt``, ``_ff``
+     - extraction of the routed tile with the PDK's rules and the platform's
+       via resistances
+     - SS, TT, FF
+     - the PDK's extraction rules have one corner, so the three files hold
+       the same extraction
+   * - ``lane_tile.func.sdc``, ``lane_tile.shift.sdc``
+     - each mode's constraints, read on the routed tile with the tree as built
+       and written back by the timer
+     - ``func``, ``shift``
+     - port delays that follow the clock tree are resolved at SS
+   * - ``bert_top.odb``, ``bert_top.def``
+     - the end of the top's flow, as signed off
+     - any
+     - the ``.odb`` is the router's own database format; the DEF is the
+       portable copy
+   * - ``bert_top.gds``
+     - the routed DEF merged with the PDK's cell layouts and the tile's GDS
+     - any
+     - the SRAMs are empty cells of their outline, since the PDK gives no
+       layout for them
+   * - ``bert_top.v``
+     - the routed database
+     - any
+     - instances ``lane_tile`` and ``fakeram_256x64`` as macros
+   * - ``bert_top_ss.spef``, ``_tt``, ``_ff``
+     - extraction of the routed top as for the tile
+     - SS, TT, FF
+     - the top's own wires; each tile's parasitics are in its own SPEF
+   * - ``bert_top.func.sdc``, ``bert_top.bist.sdc``, ``bert_top.shift.sdc``
+     - as for the tile
+     - ``func``, ``bist``, ``shift``
+     - as for the tile
+
+The SRAM model is typical-only, derated by 10% at every corner, and has no
+layout, so SRAM paths, the SRAMs' 3 mW each and the top's drop near them are
+estimates.
+
+The memory BIST and the scan chains of both levels are simulated on the routed
+netlists by ``make handoff-sims``, recorded in
+``runs/09_handoff_simulations.rst``. The drop maps are described under "Power
+and bumps".
+
+Timing model accuracy
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off times each tile by its Liberty view, which the sign-off
+command does not compare with the tile's layout. ``make check-tile-model``
+(Project checks, section "Tile timing model") takes the 50 worst setup and the
+50 worst hold paths into and out of the tiles from flat timing of both levels,
+times the same start, tile pin and end at the top with the views, and bounds
+the difference (the view's slack less the flat slack) at +25 ps for setup and
++8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - ``func``
+     - +1.00 ps
+     - +1.73 ps
+     - +0.82 ps
+     - +1.36 ps
+   * - ``bist``
+     - +1.00 ps
+     - +1.73 ps
+     - +0.82 ps
+     - +1.36 ps
+   * - ``shift``
+     - +0.99 ps
+     - +1.73 ps
+     - +0.82 ps
+     - +1.36 ps
+
+The largest difference is +1.73 ps, for hold out of a tile's ``snap_record``
+at SS, so the views are within 2 ps of the tile's layout on these paths. The
+figures come from the final sign-off runs (``runs/08_final_signoff.rst``).
+Views written from the router's own extraction had been optimistic by up to
+8.1 ps for hold out of the tiles (``runs/07_tile_views_extraction.rst``).
 
 Estimates
 ---------
@@ -174,8 +296,5 @@ marked so wherever they are quoted.
   typical timing view and a behavioural model, with no layout. The timing view
   is derated by 10% at every corner, and paths through an SRAM are estimates.
 * Each SRAM is taken at 3 mW, and the power and IR figures include that.
-* The virus power of a tile (9 mW) and of the whole macro are estimates until
-  the workload's activity has been applied to the final netlist.
-* Cell counts (23,000 per tile, 12,000 in the top) and the area of the tile
-  are estimates until the outline is locked at RTL freeze. The die size
-  follows the tile outline.
+* The power figures take their activity from the virus workload of the
+  testbenches, simulated without cell delays, so glitch power is left out.

@@ -30,3 +30,11 @@ signoff-checks: top-signoff
 	$(MAKE) handoff-sims views
 
 SIGNOFF_TARGETS += top-signoff signoff-checks
+
+# the release bars on the layouts that make signoff built; an open item fails them
+RELEASE_OUT := build/release
+
+.PHONY: release
+release:
+	$(SIGNOFF) run signoff/lane_tile.toml --release -j 8 --out $(RELEASE_OUT)/lane_tile
+	$(SIGNOFF) run signoff/bert_top.toml --release -j 8 --out $(RELEASE_OUT)/bert_top

@@ -121,3 +121,43 @@ sign-off runs. Area is the standard-cell area of the level.
      - 0
      - 2,993
      - ``05_top_signoff_offset_and_scan.rst``, ``06_final_signoff.rst``, ``runs/signoff.csv``
+   * - tile views from OpenROAD's extraction, top rebuilt on them
+     - top
+     - sign-off, FAIL (record)
+     - +108.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 2,916
+     - ``07_tile_views_extraction.rst``
+   * - register tree balanced to the nearest offset
+     - top
+     - GDS, flow's final report, dropped
+     - +31.8
+     - 0
+     - +5.8
+     - not read
+     - not read
+     - not read
+     - ``07_tile_views_extraction.rst``
+   * - ``make signoff`` at ef6ba15, empty build folder
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +42.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 3,092
+     - ``08_final_signoff.rst``, ``runs/signoff.csv``
+   * - ``make signoff`` at ef6ba15, empty build folder
+     - top
+     - sign-off, SIGNOFF PASS
+     - +108.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 2,916
+     - ``08_final_signoff.rst``, ``09_handoff_simulations.rst``, ``runs/signoff.csv``

@@ -3,20 +3,20 @@ bert_top,bench_cycles,8820
 bert_top,bench_ui_per_cycle,256
 bert_top,bench_window_end_ns,5954.9
 bert_top,bench_window_start_ns,5709.9
-bert_top,cell_area_um2,2992.72
+bert_top,cell_area_um2,2915.5
 bert_top,core_area_um2,76460.8
 bert_top,die_area_um2,77998.8
 bert_top,excepted_endpoints,372
 bert_top,exceptions,14
-bert_top,hold_slack_ns,0.00709
+bert_top,hold_slack_ns,0.008626
 bert_top,max_delays_ns,0.941
 bert_top,period_ns,0.941
-bert_top,power_mw,116.978
-bert_top,setup_slack_ns,0.119626
-bert_top,synth_cells,13650
+bert_top,power_mw,116.918
+bert_top,setup_slack_ns,0.108926
+bert_top,synth_cells,13395
 bert_top,throughput_gbps,272.051
 bert_top,timed_endpoints,31163
-bert_top,wire_length_um,255677
+bert_top,wire_length_um,249586
 lane_tile,bench_cycles,1781
 lane_tile,bench_ui_per_cycle,32
 lane_tile,cell_area_um2,3091.53
