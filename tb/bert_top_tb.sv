@@ -890,6 +890,7 @@ module bert_top_tb;
     relock_events();
     class_sweep();
     single_one_reference();
+    reset_empties_pipeline();
   endtask
 
   task automatic class_sweep();
@@ -943,6 +944,69 @@ module bert_top_tb;
       apb_expect(lane_address(lane, ERRORS_LO), 0, $sformatf("lane %0d single-one ERRORS_LO", lane));
     end
     check(failures == failures_before, "a reference with a single 1 keeps every lane locked");
+  endtask
+
+  function automatic logic [2:0] fitting(logic [31:0] bits, logic [31:0] previous);
+    int long_tap [3] = '{7, 15, 31};
+    int short_tap [3] = '{6, 14, 28};
+    logic [63:0] joined;
+    logic [31:0] residue;
+    logic [2:0] fits;
+    joined = {bits, previous};
+    for (int polynomial = 0; polynomial < 3; polynomial++) begin
+      for (int ui = 0; ui < 32; ui++)
+        residue[ui] = joined[32 + ui] ^ joined[32 + ui - long_tap[polynomial]] ^ joined[32 + ui - short_tap[polynomial]];
+      fits[polynomial] = residue == 32'h0 || residue == 32'hFFFF_FFFF;
+    end
+    return fits;
+  endfunction
+
+  function automatic logic [191:0] samples_of(logic [31:0] bits);
+    logic [191:0] data;
+    for (int ui = 0; ui < 32; ui++)
+      data[6 * ui +: 6] = bits[ui] ? 6'sd24 : -6'sd24;
+    return data;
+  endfunction
+
+  // one column's bits of two words, the first fitting no sequence and the second PRBS31 after it
+  task automatic stale_pair(int column, output logic [31:0] first, output logic [31:0] second);
+    logic [2:0] fits;
+    for (int a = 1; a < 256; a++)
+      for (int b = 1; b < 256; b++) begin
+        first = 32'(a) << (8 * column);
+        second = 32'(b) << (8 * column);
+        fits = fitting(second, first);
+        if (fitting(first, 32'h0) == 3'b000 && fits[2])
+          return;
+      end
+    fail($sformatf("no stale pair for column %0d", column));
+  endtask
+
+  // resolution stages that kept this pair through a reset would take the checker to verify on the second
+  // word after it, so STATUS must still read 0 then.
+  task automatic reset_empties_pipeline();
+    logic [31:0] first;
+    logic [31:0] second;
+    int failures_before;
+    failures_before = failures;
+    for (int column = 0; column < 4; column++) begin
+      stale_pair(column, first, second);
+      reset_both();
+      for (int lane = 0; lane < 8; lane++) begin
+        push_word(lane, 1'b1, samples_of(first));
+        push_word(lane, 1'b1, samples_of(second));
+        push_word(lane, 1'b1, samples_of(32'h0));
+      end
+      wait_lanes();
+      reset_both();
+      for (int lane = 0; lane < 8; lane++)
+        repeat (2) push_word(lane, 1'b1, samples_of(32'h0));
+      wait_lanes();
+      for (int lane = 0; lane < 8; lane++)
+        apb_expect(lane_address(lane, STATUS), 0, $sformatf("lane %0d column %0d STATUS two words after reset", lane,
+                   column));
+    end
+    check(failures == failures_before, "no word from before a reset reaches the checker");
   endtask
 
   function automatic logic [31:0] lane_reset_value(int address);
