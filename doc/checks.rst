@@ -521,7 +521,7 @@ Results
 -------
 
 The table gives each check of ``make checks`` and ``make handoff-sims`` in the
-``make signoff`` of commit ef6ba15 (``runs/08_final_signoff.rst``). Every check
+``make signoff`` of commit 5f79cc9 (``runs/08_final_signoff.rst``). Every check
 ran on the sign-off outputs of both levels (``layout``, ``parasitics`` and
 ``ir`` of each run), and the top's netlist was linked with the tile's.
 

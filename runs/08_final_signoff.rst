@@ -1,50 +1,52 @@
 Final sign-off at one commit
 ============================
 
-``make signoff`` ran once on commit ef6ba15 in a fresh clone with an empty build
-folder, on 8 cores of a shared machine, and finished in 55 minutes. It built the
+``make signoff`` ran once on commit 5f79cc9 in a fresh clone with an empty build
+folder, on 8 cores of a shared machine, and finished in 47 minutes. It built the
 tile from RTL to GDS and its views, signed it off, built the top on those
 views, signed it off, and ran the project's own checks, the hand-off
 simulations and the views. Every step passed. Both sign-off runs wrote their
 figures to ``runs/signoff.csv``. The tile's layout is identical to the one
 signed off in commit 0fd28d6 (same DEF), and the top's is the one of
-``07_tile_views_extraction.rst``.
+``07_tile_views_extraction.rst``. A first such run at commit ef6ba15 gave the
+same layouts, figures and verdicts, except that one more mutant survived at
+the top; the test that catches it was added in 5f79cc9.
 
 lane_tile
 ---------
 
 ::
 
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   macros       the layout holds no macro
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 12 s
-    PASS  grid         7 of 7 items passed, 21 s
-    PASS  size         2 of 2 items passed, 33 s
-    PASS  design       14 of 14 items passed, 33 s
-    PASS  structure    6 of 6 items passed, 37 s
-    PASS  crossings    2 of 2 items passed, 102 s
-    PASS  lvs          7 of 7 items passed, 109 s
-    PASS  electrical   13 of 13 items passed, 111 s
-    PASS  parasitics   3 of 3 items passed, 113 s
-    PASS  slack        30 of 30 items passed, 113 s
-    PASS  corners      11 of 11 items passed, 113 s
-    PASS  equiv        5 of 5 items passed, 145 s
-    PASS  bench        12 of 12 items passed, 282 s
-    PASS  rtl          6 of 6 items passed, 299 s
-    PASS  exceptions   3 of 3 items passed, 324 s
-    PASS  constrained  19 of 19 items passed, 324 s
-    PASS  clocks       10 of 10 items passed, 324 s
-    PASS  sdc          20 of 20 items passed, 324 s
-    PASS  routing      5 of 5 items passed, 371 s
-    PASS  coverage     3 of 3 items passed, 392 s
-    PASS  power        3 of 3 items passed, 461 s
-    PASS  gatesim      18 of 18 items passed, 486 s
-    PASS  ir           2 of 2 items passed, 514 s
-    PASS  drc          3 of 3 items passed, 528 s
-    PASS  mutants      2 of 2 items passed, 581 s
+    PASS  placement    4 of 4 items passed, 8 s
+    PASS  grid         7 of 7 items passed, 14 s
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  structure    6 of 6 items passed, 27 s
+    PASS  design       14 of 14 items passed, 31 s
+    PASS  equiv        5 of 5 items passed, 68 s
+    PASS  parasitics   3 of 3 items passed, 76 s
+    PASS  corners      11 of 11 items passed, 77 s
+    PASS  electrical   13 of 13 items passed, 78 s
+    PASS  slack        30 of 30 items passed, 79 s
+    PASS  crossings    2 of 2 items passed, 80 s
+    PASS  lvs          7 of 7 items passed, 100 s
+    PASS  coverage     3 of 3 items passed, 220 s
+    PASS  routing      5 of 5 items passed, 279 s
+    PASS  power        3 of 3 items passed, 283 s
+    PASS  rtl          6 of 6 items passed, 287 s
+    PASS  bench        12 of 12 items passed, 314 s
+    PASS  exceptions   3 of 3 items passed, 349 s
+    PASS  clocks       10 of 10 items passed, 349 s
+    PASS  constrained  19 of 19 items passed, 350 s
+    PASS  sdc          20 of 20 items passed, 350 s
+    PASS  ir           2 of 2 items passed, 363 s
+    PASS  gatesim      18 of 18 items passed, 384 s
+    PASS  drc          3 of 3 items passed, 392 s
+    PASS  mutants      2 of 2 items passed, 447 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -57,56 +59,62 @@ bert_top
 ::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 25 s
-    PASS  size         2 of 2 items passed, 31 s
-    PASS  structure    7 of 7 items passed, 35 s
-    PASS  design       14 of 14 items passed, 50 s
-    PASS  grid         7 of 7 items passed, 55 s
-    PASS  equiv        6 of 6 items passed, 118 s
-    PASS  crossings    12 of 12 items passed, 162 s
-    PASS  parasitics   3 of 3 items passed, 216 s
-    PASS  electrical   19 of 19 items passed, 217 s
-    PASS  slack        63 of 63 items passed, 219 s
-    PASS  corners      14 of 14 items passed, 222 s
-    PASS  rtl          6 of 6 items passed, 287 s
-    PASS  lvs          7 of 7 items passed, 314 s
-    PASS  routing      6 of 6 items passed, 401 s
-    PASS  macros       11 of 11 items passed, 409 s
-    PASS  power        5 of 5 items passed, 777 s
-    PASS  coverage     3 of 3 items passed, 820 s
-    PASS  clocks       21 of 21 items passed, 938 s
-    PASS  exceptions   3 of 3 items passed, 938 s
-    PASS  constrained  26 of 26 items passed, 938 s
-    PASS  sdc          31 of 31 items passed, 942 s
-    PASS  bench        13 of 13 items passed, 954 s
-    PASS  gatesim      16 of 16 items passed, 987 s
-    PASS  ir           2 of 2 items passed, 1035 s
-    PASS  drc          3 of 3 items passed, 1603 s
-    PASS  mutants      2 of 2 items passed, 1794 s
+    PASS  placement    4 of 4 items passed, 18 s
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  structure    7 of 7 items passed, 25 s
+    PASS  grid         7 of 7 items passed, 39 s
+    PASS  design       14 of 14 items passed, 40 s
+    PASS  equiv        6 of 6 items passed, 64 s
+    PASS  crossings    12 of 12 items passed, 116 s
+    PASS  parasitics   3 of 3 items passed, 129 s
+    PASS  electrical   19 of 19 items passed, 129 s
+    PASS  slack        63 of 63 items passed, 130 s
+    PASS  corners      14 of 14 items passed, 130 s
+    PASS  lvs          7 of 7 items passed, 201 s
+    PASS  rtl          6 of 6 items passed, 259 s
+    PASS  macros       11 of 11 items passed, 441 s
+    PASS  coverage     3 of 3 items passed, 504 s
+    PASS  power        5 of 5 items passed, 568 s
+    PASS  clocks       21 of 21 items passed, 679 s
+    PASS  constrained  26 of 26 items passed, 679 s
+    PASS  exceptions   3 of 3 items passed, 679 s
+    PASS  sdc          31 of 31 items passed, 681 s
+    PASS  gatesim      16 of 16 items passed, 683 s
+    PASS  ir           2 of 2 items passed, 726 s
+    PASS  bench        13 of 13 items passed, 726 s
+    PASS  routing      6 of 6 items passed, 735 s
+    PASS  drc          3 of 3 items passed, 1397 s
+    PASS  mutants      2 of 2 items passed, 1562 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS bert_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The mutants checks left one survivor in the tile (the loss-of-lock window sum
-in a verify word, which is 0 or cleared in hunt before the next verify word)
-and two at the top (the reset term of a clock gate in lane 3, whose resolve
-registers are overwritten by the first word before any output reads them, and
-the enable register of SRAM 0, which changes only the macro's idle pins). The
-PRBS15 arm of the fit, which survived before, is caught by the ``seeded15``
-case: 20 of 20 control mutants are caught at both levels.
+The mutants checks left one survivor at each level. In the tile it is the
+loss-of-lock window sum of a verify word, which is 0 at every entry to verify
+and is cleared in hunt before it is read. At the top it is the enable register
+of SRAM 0 stuck at 1, which makes the macro read on idle cycles and changes
+only its enable pin, since every user samples the read data at the request's
+fixed delay. Two earlier survivors are caught now. The PRBS15 arm of the fit,
+never taken, loads a word that fits PRBS7 or PRBS31 as a PRBS15 reference and
+locks one word early after a handover to PRBS15, which the ``seeded15`` case
+shows. The reset term of a resolve clock gate, judged unreachable in
+``06_final_signoff.rst``, would let a column keep the last two words before a
+reset, and the checker would hunt on them. ``test=lanes`` now sends such a pair
+into every column before a reset and reads STATUS two words after it. Both
+levels catch 20 of 20 control mutants.
 
 Own checks
 ----------
 
 ``make checks`` ran every check with its inputs present and left none out::
 
-    FORMAL PASS in 24 s
-    48 passed, 0 failed (98.5 s)  (settling sweeps, 3 tests on 16 seeds)
+    FORMAL PASS in 42 s
+    48 passed, 0 failed (111.6 s)  (settling sweeps, 3 tests on 16 seeds)
     LAYOUT TARGETS PASS (tile: utilization 67.4%, SLVT 10.1%)
     LAYOUT TARGETS PASS (top: SLVT 1.1%, channels 9.77 um, bumps 17 VDD and 16 VSS)
     RESET X PASS: 400 samples of 44 control bits (tile RTL and netlist)
@@ -448,5 +456,5 @@ top, shift hold
      - FF
 
 Not run in this ``make signoff``: the release bars (``make release``, recorded
-in ``10_release.rst``) and ``make formal-faults`` and
+in ``10_release.rst``), and ``make formal-faults`` and
 ``make sim-settling-fault``, which are run by hand.

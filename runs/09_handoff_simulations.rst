@@ -2,7 +2,7 @@ Hand-off: memory BIST and scan on the routed netlists
 =====================================================
 
 The memory BIST and the scan chains were simulated through the routed netlists
-of the two sign-off runs of ``make signoff`` at commit ef6ba15
+of the two sign-off runs of ``make signoff`` at commit 5f79cc9
 (``08_final_signoff.rst``), which ends with ``make handoff-sims``
 (``sim-bist-netlist`` and ``sim-scan-netlist``). Every run used the simulator
 in four states with the kit's cell models and without timing, and the SRAMs
@@ -68,7 +68,7 @@ so none were run.
     CHECK R1 repeat runs log 31 failures, each once and in order: ok
     FIGURE cycles 43332
     BENCH PASS
-    bist.log: wall time 3 s
+    bist.log: wall time 4 s
 
 The simulator exits 0 when this bench fails, because the bench counts its
 errors rather than raising them, so the target passes only on ``BENCH PASS``
@@ -126,7 +126,7 @@ Wall times of the final run, on a machine shared with other runs.
      - wall
    * - BIST, top
      - 40.82 us (43,332 core cycles)
-     - 3 s
+     - 4 s
    * - scan length, tile
      - 36.6 us
      - 1 s
@@ -135,7 +135,7 @@ Wall times of the final run, on a machine shared with other runs.
      - under 1 s
    * - scan length, top
      - 86.2 us
-     - 6 s
+     - 5 s
    * - scan stuck, top
      - 108.6 us
      - 5 s

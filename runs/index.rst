@@ -141,7 +141,7 @@ sign-off runs. Area is the standard-cell area of the level.
      - not read
      - not read
      - ``07_tile_views_extraction.rst``
-   * - ``make signoff`` at ef6ba15, empty build folder
+   * - ``make signoff`` at 5f79cc9, empty build folder
      - tile
      - sign-off, SIGNOFF PASS
      - +42.4
@@ -151,7 +151,7 @@ sign-off runs. Area is the standard-cell area of the level.
      - 0
      - 3,092
      - ``08_final_signoff.rst``, ``runs/signoff.csv``
-   * - ``make signoff`` at ef6ba15, empty build folder
+   * - ``make signoff`` at 5f79cc9, empty build folder
      - top
      - sign-off, SIGNOFF PASS
      - +108.9
