@@ -161,3 +161,23 @@ sign-off runs. Area is the standard-cell area of the level.
      - 0
      - 2,916
      - ``08_final_signoff.rst``, ``09_handoff_simulations.rst``, ``runs/signoff.csv``
+   * - ``make release`` on the layouts of 5f79cc9
+     - tile
+     - release bars, SIGNOFF PASS
+     - +42.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 3,092
+     - ``10_release.rst``
+   * - ``make release`` on the layouts of 5f79cc9
+     - top
+     - release bars, SIGNOFF PASS
+     - +108.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 2,916
+     - ``10_release.rst``

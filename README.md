@@ -17,86 +17,129 @@ The picture shows the routed top (supply mesh left out): eight tiles in one row,
 the SRAMs and APB logic in the north strip, ADC and CTLE pins along the south
 edge.
 
+## Release 1.0
+
+Release 1.0 is the commit whose message begins "Release 1.0". Its design,
+flow and tests are those of commit 5f79cc9, which `make signoff` and
+`make release` passed from an empty build folder (`runs/08_final_signoff.rst`,
+`runs/10_release.rst`); the commits after it change only documents and
+records. The hand-off set, built by `make signoff` (which ends with
+`make views`) from a clean checkout:
+
+- the tile: abstract (LEF), Liberty views at SS, TT and FF, GDS, routed
+  netlist, SPEF and an SDC for each mode (`build/views/lane_tile`);
+- the top: routed database and DEF, GDS with the tiles merged, routed netlist,
+  SPEF and an SDC for each mode (`build/views/bert_top`);
+- the drop maps of each rail at the virus workload (`doc/images/ir`);
+- the memory BIST and scan simulations on the routed netlists
+  (`runs/09_handoff_simulations.rst`).
+
+`doc/integration.rst` lists every view with its source and caveats.
+
 ## Targets and results
 
-Figures come from the layouts of commit 53b048b (top) and d063006 (tile), signed
-off as recorded in commit 0fd28d6 (`runs/signoff.csv`), and from the project's
-own checks named in the last column. `runs/` has the records of the runs. The SRAM model is typical-only and
-derated by 10%, so figures that rest on it are estimates.
+Every figure comes from one `make signoff` of commit 5f79cc9 from an empty
+build folder (`runs/08_final_signoff.rst`): the sign-off runs of both levels,
+whose figures are in `runs/signoff.csv`, and the project's own checks named in
+the last column. The SRAM model is typical-only and derated by 10%, so figures
+that rest on it are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 941 ps (1.0625 GHz), setup 28 ps and hold 8 ps of uncertainty, 5% OCV | tile: setup +42.4 ps, hold +5.9 ps; top: setup +119.6 ps, hold +7.1 ps, in every mode at SS, TT and FF | sign-off `slack` of each level |
-| timing across the hierarchy | met in every mode at SS and FF | setup +39.0 ps, hold +5.9 ps (func, bist and shift) | `make check-flat-timing` |
+| core clock | 941 ps (1.0625 GHz), setup 28 ps and hold 8 ps of uncertainty, 5% OCV | tile: setup +42.4 ps, hold +5.9 ps; top: setup +108.9 ps, hold +8.6 ps, in every mode at SS, TT and FF | sign-off `slack` of each level |
+| timing across the hierarchy | met in every mode at SS and FF | setup +39.0 ps, hold +5.9 ps (func, bist and shift); across the tile boundary +106.0 ps setup (SS) and +22.8 ps hold (FF) | `make check-flat-timing` |
+| tile timing model | the top's view of a tile agrees with the tile's layout | views within +1.0 ps (setup) and +1.73 ps (hold) of flat timing, against bounds of 25 and 8 ps | `make check-tile-model` |
 | modes | func, scan shift, memory BIST | tile func and shift, top func, bist and shift, all timed and met | sign-off `slack`, `sdc` |
 | throughput | 32 UI per lane per cycle, 272 Gb/s | 32 UI per cycle (34.0 Gb/s) per tile; 256 UI per cycle, 272.05 Gb/s at the top | bench `test=workload`, sign-off `goals` |
 | ADC input delay, CTLE output delay, APB | 330 ps, 380 ps, 5 ns each way | met with these budgets in func and bist | sign-off `sdc`, `slack` |
 | skew in a tile | at most 80 ps | 24.4 ps (SS) | sign-off `clocks` on lane_tile |
-| skew tile to top | at most 100 ps | 47.5 ps; tiles' mean arrival -2.8 to -13.3 ps (SS) and -0.6 to -5.1 ps (FF) from the top's registers, against 25 ps in the tile budgets | `make check-flat-timing` |
-| SLVT share | at most 25% of cells | tile 10.1%, top 0.6% | `make check-layout-tile`, `check-layout-top` |
-| static IR drop | 3% at 1.25 times virus power: 0.5% tile, 1.9% top at virus power | tile 0.22% (1.54 mV at 10.6 mW); top 1.30% (9.10 mV at 117 mW, SRAMs at 3 mW each, an estimate); 1.52% together, 1.90% at 1.25 times | sign-off `ir` of each level |
-| tile outline | about 1:1.6 at 62% starting utilization | core 53.73 x 86.13 um (1:1.603), 61.8% at the start, 67.4% routed; die 55.89 x 88.29 um | `runs/01_first_synthesis.rst`, `make check-layout-tile` |
-| top floorplan | tiles in one row, channels at most 10 um, SRAMs and APB north | one row at R0, 9.77 um empty channels, die 530.50 x 147.03 um, bumps 50 um in a checkerboard | `make check-layout-top` |
+| skew tile to top | at most 100 ps | 35.6 ps; tiles' mean arrival -2.3 to +8.7 ps (SS) and +0.5 to +8.4 ps (FF) from the top's registers, against 25 ps in the tile budgets | `make check-flat-timing` |
+| SLVT share | at most 25% of cells | tile 10.1%, top 1.1% | `make check-layout-tile`, `check-layout-top` |
+| static IR drop | 3% per rail at 1.25 times virus power; 0.5% tile and 1.9% top at virus power | tile 0.22% (1.54 mV at 10.6 mW); top 1.30% (9.11 mV at 117 mW, SRAMs at 3 mW each, an estimate); at 1.25 times, 1.42% in the tiles (top and tile together) and 1.63% at SRAM 1 | sign-off `ir` of each level, `make check-ir-combined` |
+| tile outline | about 1:1.6 at 62% starting utilization; die at most 4,935 um2 | core 53.73 x 86.13 um (1:1.603), 61.8% at the start, 67.4% routed; die 55.89 x 88.29 um, 4,934.5 um2 | sign-off `goals`, `make check-layout-tile` |
+| top floorplan | tiles in one row, channels at most 10 um, SRAMs and APB north; die at most 78,000 um2 | one row at R0, 9.77 um empty channels, die 530.50 x 147.03 um (77,999 um2), bumps 50 um in a checkerboard | sign-off `goals`, `make check-layout-top` |
 | routing layers | tile M1 to M6, top to M7, M8 and M9 mesh | met | sign-off `routing`, `make check-layout-*` |
-| cells | about 23,000 a tile, 12,000 at the top | tile 17,856 synthesized (three taps, nearest the estimate), 20,630 placed; top 13,650 synthesized; 156,457 over both levels | sign-off `size`, `runs/01_first_synthesis.rst` |
+| cells | about 23,000 a tile, 12,000 at the top | tile 17,856 synthesized (three taps, nearest the estimate), 20,630 placed; top 13,395 synthesized, 19,158 placed | sign-off `size`, `runs/01_first_synthesis.rst` |
 | DRC, LVS | ASAP7: no class of error beyond a stock block's | pass at both levels | sign-off `drc`, `lvs` |
-| function | benches, coverage, mutants, equivalence | pass at both levels; mutants caught: tile 29 of 30, top 28 of 30 (19 of 20 in control logic) | sign-off `bench`, `coverage`, `equiv`, `rtl`; `mutants` measured again at commit 5cd91b5 (`runs/06_final_signoff.rst`) |
-| scan | every chain shifts | tile 4 chains of 868, top 16 chains through two tile chains each | `make check-scan` |
-| reset | no control output unknown after reset | none, on RTL and final netlists | `make check-reset-x` |
+| function | benches, coverage, mutants, equivalence | pass at both levels; mutants caught: tile 29 of 30, top 29 of 30, and 20 of 20 in control logic at both | sign-off `bench`, `coverage`, `mutants`, `equiv`, `rtl` |
+| wide counters | counts past bit 31 | proved for every count and carry (k-induction) | `make formal` |
+| bridge resets | no write lost or repeated, no read of another access's data | pass with ideal synchronizers and with random late settling (16 seeds) | bench `test=reset_*`, `make sim-settling` |
+| scan | every chain shifts | tile 4 chains of 868, top 16 chains of 1,981 to 2,107; each length and one stuck flop per chain found on the routed netlists | `make check-scan`, `make handoff-sims` |
+| memory BIST | March C- at speed, failure log, resumed runs | pass on the routed netlists: 4 cases, 31 failures logged once and in order over 4 resumed runs | `make handoff-sims` |
+| reset | no control output unknown after reset | none, on RTL and routed netlists | `make check-reset-x` |
 
 ## Status
 
-Both levels are signed off: `signoff run` gave SIGNOFF PASS for `lane_tile`
-(27 checks) and for `bert_top` (29 checks, including the tile's level), and the
-project's own checks pass on the same layouts. no item is pending, so there is no `signoff/pending`.
-The RTL is frozen (`doc/spec.rst`, "Tile outline").
+Both levels are signed off: one `make signoff` of commit 5f79cc9 from an
+empty build folder gave SIGNOFF PASS for `lane_tile` and for `bert_top`
+(including the tile's level), and every one of the project's own checks
+passed. `signoff run --release` (`make release`) gave SIGNOFF PASS at both levels on
+the same layouts. No item is pending, so
+there is no `signoff/pending`. The RTL is frozen (`doc/spec.rst`, "Tile
+outline").
 
 What is still open or rests on an estimate:
 
 - `fakeram_256x64` has a typical-only Liberty view, derated by 10%, and no
-  layout in the kit, so the SRAM paths, the SRAMs' 3 mW and the top's drop are
-  estimates, and the top's GDS holds the SRAMs as empty cells.
-- The DRC deck ran on a sample of windows at each level (36 of 54 in the tile,
-  162 of 810 at the top), and markers of the rules that stock blocks also break
-  are not judged.
-- Counter carries across bit 31 (design review R6) are not simulated, since
-  they need 2^27 words. No test varies the synchronizers' settling time, so the
-  bridge's reset ordering (design review C1) rests on its three-against-two
-  stage construction and on the reset sweeps of the top bench.
-- Surviving mutants: tile 1 of 30, top 2 of 30 and 1 of 20 in control
-  logic, described with the reason no test reaches them in
-  `runs/06_final_signoff.rst`.
-- CI (`bash .ci/run`) took 12 minutes from a clean clone on an idle machine
-  and 16 minutes on a loaded one, inside the 20-minute aim.
+  layout in the PDK, so the SRAM paths, the SRAMs' 3 mW and the top's drop
+  near them are estimates, and the top's GDS holds the SRAMs as empty cells.
+- The DRC deck ran on a sample of windows at each level (36 of the tile's 54,
+  162 of the top's 810), and markers of the rules that stock blocks also break
+  are not judged. The tile was also checked with two other draws of windows
+  (`--seed 2` and `--seed 3`), which passed.
+- The top's setup margin fell from +119.6 to +108.9 ps when the tile's views
+  were made to agree with its layout, which moved the tiles' clock about 9 ps
+  later; the worst paths are the tiles' scan outputs into the top's lockup
+  latches, which have 425 ps of time borrowing left. One further attempt to
+  restore it failed (`runs/07_tile_views_extraction.rst`).
+- The flow repairs hold also for capture at `scan_clk`, a mode that the
+  specification does not list and that sign-off does not time; no test
+  applies a capture pulse.
+- The settling model delays a change by at most one cycle, and reads with side
+  effects are not swept across a reset.
+- The hand-off simulations run without timing, and the SRAM model offers only
+  stuck-at faults.
+- One mutant survives at each level, neither in control logic: the tile's
+  loss-of-lock window sum of a verify word and SRAM 0's enable register stuck
+  at 1, which changes only the macro's idle pins (`runs/08_final_signoff.rst`).
 
 ## Building
 
 The flow needs the installed tools listed in [tools/README.rst](tools/README.rst)
-(synthesis, place and route, simulation, equivalence), the ASAP7 platform of
-OpenROAD-flow-scripts at `$FLOW_HOME`, and the machine's `signoff` command,
-which is the project's sign-off. `build/` is created by the flow and is never
-committed.
+(synthesis, place and route, simulation, equivalence), OpenROAD, KLayout,
+SymbiYosys with Z3, Verilator, the ASAP7 platform of OpenROAD-flow-scripts at
+`$FLOW_HOME`, and the machine's `signoff` command, which is the project's
+sign-off. `build/` is created by the flow and is never committed.
 
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | model tests, sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, both flows through global placement with their checks, equivalence of the placed tile with the RTL, and `signoff run --early` on both levels |
-| `make tile`, `make tile-views` | the tile from RTL to GDS, and its LEF, Liberty (SS, TT, FF), netlist and SDC |
+| `make ci` | model tests, counter proofs, settling sweeps, sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, both flows through global placement with their checks, equivalence of the placed tile with the RTL, and `signoff run --early` on both levels |
+| `make tile`, `make tile-views` | the tile from RTL to GDS, and its LEF and Liberty (SS, TT, FF) |
 | `make top` | the top from RTL to GDS, with the tile's views and layout |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on each level, the project's own checks, the hand-off simulations and the views |
+| `make views` | the hand-off views of both levels under `build/views` |
+| `make release` | `signoff run --release` on both levels |
 | `make checks` | the project's own checks (`doc/checks.rst`) |
+| `make handoff-sims` | memory BIST and scan on the routed netlists |
+| `make formal`, `make formal-faults` | the counter proofs, and the same on planted faults, which must fail |
+| `make sim-settling`, `make sim-settling-fault` | the bridge's reset sweeps with late-settling synchronizers, and on a bridge with two-stage toggles, which must fail |
+| `make ir-images` | the committed drop maps, on one scale |
 | `make cases`, `make model-test` | regenerate `tests/cases/` from the model, and test the model |
+
+CI (`bash .ci/run`) took 10.5 minutes on commit 5f79cc9, from a clean clone
+with an empty HOME, on a machine that ran `make signoff` at the same time.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of the tile (`rtl/lane`), the top (`rtl/top`) and the wrappers of clock gates, synchronizers and clock muxes (`rtl/lib`) |
-| `tb/` | testbenches of both levels, the SRAM model with fault injection, and the benches of the own checks |
-| `model/`, `tests/cases/` | the word-level reference model and the cases it generates |
+| `tb/` | testbenches of both levels, the SRAM model with fault injection, the settling synchronizer model, the counter proofs (`tb/formal`) and the benches of the own checks |
+| `model/`, `tests/cases/` | the word-level reference model and the cases it generates, and the planted faults of the counter proofs |
 | `constraints/` | SDC of each level by mode (`func`, `bist`, `shift`) and the flow's own |
 | `flow/`, `scripts/flow/` | the stage scripts and settings of each level, and their Python helpers |
-| `signoff/` | sign-off configurations, locked limits and the list of open items |
+| `signoff/` | sign-off configurations and locked limits |
 | `scripts/checks/` | the project's own checks |
 | `doc/` | specification, interface manual, integration notes, design review, checks |
 | `runs/` | the table of runs and a record of each run that decided something |
