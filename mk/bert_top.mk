@@ -82,8 +82,8 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_TILE_GDS) scripts/flow/gds_merg
 # bump map from the floorplan's M9 straps, held to the sign-off configuration's feed points
 TOP_BUMPS := $(TOP_DIR)/reports/bumps.rpt
 
-$(TOP_BUMPS): $(TOP_DIR)/floorplan.odb scripts/flow/bumps.py signoff/bert_top.toml
-	$(PYTHON) scripts/flow/bumps.py --def $(TOP_DIR)/floorplan.def --map $@ --check signoff/bert_top.toml || { rm -f $@; exit 1; }
+$(TOP_BUMPS): $(TOP_DIR)/floorplan.odb scripts/flow/bumps.py signoff/bert_top.common.toml
+	$(PYTHON) scripts/flow/bumps.py --def $(TOP_DIR)/floorplan.def --map $@ --check signoff/bert_top.common.toml || { rm -f $@; exit 1; }
 
 top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_BUMPS)
 
@@ -101,7 +101,7 @@ top-check: $(TOP_DIR)/place.odb
 	$(TOP_FLOW_ENV) FLOW_IN=$< $(call layout,flow/bert_top/check.tcl,$(TOP_LOGS)/check.log) || { tail -n 20 $(TOP_LOGS)/check.log; exit 1; }
 	@$(call layout_log_check,$(TOP_LOGS)/check.log)
 	@grep '^check:' $(TOP_LOGS)/check.log
-	$(PYTHON) scripts/flow/bumps.py --def $(TOP_DIR)/floorplan.def --map $(TOP_BUMPS) --check signoff/bert_top.toml
+	$(PYTHON) scripts/flow/bumps.py --def $(TOP_DIR)/floorplan.def --map $(TOP_BUMPS) --check signoff/bert_top.common.toml
 
 TOP_CI_DEF := $(TOP_DIR)/place.def
 top-ci: top-check
