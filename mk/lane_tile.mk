@@ -55,7 +55,7 @@ $(eval $(call tile_stage,7_legalize,6_scan_stitch,$(TILE_BUILD)/6_scan_stitch.od
 $(eval $(call tile_stage,8_cts,7_legalize,$(TILE_BUILD)/7_legalize.odb))
 $(eval $(call tile_stage,9_repair,8_cts,$(TILE_BUILD)/8_cts.odb,flow/common/checks.tcl))
 $(eval $(call tile_stage,10_grt,9_repair,$(TILE_BUILD)/9_repair.odb))
-$(eval $(call tile_stage,11_drt,10_grt,$(TILE_BUILD)/10_grt.odb))
+$(eval $(call tile_stage,11_drt,10_grt,$(TILE_BUILD)/10_grt.odb,$(FLOW_TOOL_HOOKS)))
 $(eval $(call tile_stage,12_finish,11_drt,$(TILE_BUILD)/11_drt.odb,flow/common/checks.tcl))
 
 tile-synth: $(TILE_NETLIST)
