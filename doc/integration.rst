@@ -298,3 +298,55 @@ marked so wherever they are quoted.
 * Each SRAM is taken at 3 mW, and the power and IR figures include that.
 * The power figures take their activity from the virus workload of the
   testbenches, simulated without cell delays, so glitch power is left out.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``CTLE_LIMIT`` register (Interface, section "Adaptation").
+It is made as an engineering change order on the routed 1.0 tile, so that
+release 1.0 stays buildable as signed off. The RTL change is a patch in
+``eco/``, which ``make eco-src`` applies to a copy of the sources under
+``build/eco/src``. ``make eco`` then synthesizes the patched RTL, compares every
+net of the new netlist with the routed 1.0 netlist on random values at the
+registers and ports, and copies into the routed database only the cells of the
+changed registers' input cones that the 1.0 netlist does not already hold. The
+old cones' cells that lose every load are removed, every 1.0 cell is locked in
+place, and only the nets whose pins changed are routed again. The eight new
+flops are scan flops, clocked from the nearest existing leaf of the
+``core_clk`` tree, and join the chain that passes nearest to them, which adds
+8 flops to one of the tile's four chains (an even count, so the chain keeps
+its polarity).
+
+The ports, pins, outline and abstract are those of release 1.0, so the top's
+1.0 layout takes the changed tile's GDS, netlist and views unchanged
+(``make eco-top``, ``signoff/bert_top_eco.toml``).
+
+The state of the change order is in the README. The figures of its first runs
+(``build/lane_tile_eco`` of commit 2e18e41 with the patch of this section, not
+signed off) are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - registers with a changed input cone
+     - 12 (``ctle_code[3:0]``, ``reg_rdata[3:0]``, ``reg_rdata[11:8]``)
+   * - new registers
+     - 8 (``code_min[3:0]``, ``code_max[3:0]``)
+   * - nets of the 1.0 netlist reused by the cones
+     - 231
+   * - cells added (cone cells, inverters, flops, repair)
+     - 196
+   * - cells removed
+     - 114
+   * - nets routed again (the router also moves neighbours)
+     - 2,239
+   * - setup at SS after the change order's repair, flow constraints
+     - +30.5 ps (1.0 at the same stage: +31.0 ps)
+   * - hold at FF, flow constraints
+     - +7.2 ps
+
+Three 1.0 cells were moved by a few sites in that run by the legalization
+inside the repair. The stage now keeps every 1.0 cell locked until the repair
+has ended, which has not been run again.

@@ -178,15 +178,39 @@ The accumulators and their updates:
 After ``PA`` is updated, the interval count ``IC`` (words since the last CTLE
 step, saturating at 65535) is incremented, and if ``IC >= ctle_interval`` and
 ``PA >= ctle_threshold`` the code steps up, or if ``PA <= -ctle_threshold`` it
-steps down. A step clears ``PA`` and ``IC``. A step past 0 or 15 leaves the
-code where it is but still clears ``PA`` and ``IC``. A threshold of 0 acts as 1.
+steps down. A step clears ``PA`` and ``IC``. A threshold of 0 acts as 1.
+
+``CTLE_LIMIT`` sets a window for the code. A step up changes the code only
+while it is below ``code_max``, and a step down only while it is above
+``code_min``. A step that is blocked leaves the code where it is but still
+clears ``PA`` and ``IC``. At the reset values (``code_min`` 0, ``code_max`` 15)
+the window is the code's whole range, as in release 1.0, where a step past 0 or
+15 was blocked in the same way.
+
+A write to ``CTLE_CODE`` is not limited by the window. A code outside the
+window, from such a write or from a ``CTLE_LIMIT`` write that moves the window,
+stays where it is until a step moves it toward the window. A code above
+``code_max`` can therefore only step down, and a code below ``code_min`` only
+up. The two rules hold unchanged when ``code_min`` is above ``code_max``. A
+code above ``code_min`` can then step down to ``code_min``, a code below
+``code_max`` can step up to ``code_max``, and a code from ``code_max`` to
+``code_min`` holds, since every step there is blocked. With ``code_min`` 10 and
+``code_max`` 6, for example, codes 6 to 10 hold, codes 11 to 15 can step down
+to 10, and codes 0 to 5 can step up to 6. With ``code_min`` equal to
+``code_max`` every code moves toward that value and then holds.
+
+The update of word ``n`` is made in cycle ``t[n+5] + 1`` and uses the window
+held in that cycle. A ``CTLE_LIMIT`` write presented in cycle ``w`` therefore
+applies to every word with ``t[n+5] >= w + 1``.
 
 A register write to ``TAP1`` to ``TAP3`` sets ``H[k]`` to the written value
 times 1024, a write to ``LEVEL`` sets ``LA`` to the value times 1024, and a write
 to ``CTLE_CODE`` sets the code. A write wins over the update of the same cycle.
 The adaptation state of a word after a write depends on the cycle of the write
 against the words in the pipeline, so a test that follows the model writes
-these registers while no words arrive.
+these registers while no words arrive. A ``CTLE_LIMIT`` write can be made while
+words arrive, because the rule above gives the first word that uses the new
+window.
 
 PRBS checker
 ~~~~~~~~~~~~
@@ -344,6 +368,11 @@ addresses read as 0 and ignore writes.
      - rw
      - 0
      - ``[15:0]`` ``ctle_threshold``, ``[31:16]`` ``ctle_interval``
+   * - 0x03
+     - ``CTLE_LIMIT``
+     - rw
+     - 0x0000_0F00
+     - ``[3:0]`` ``code_min``, ``[11:8]`` ``code_max``. Other bits read 0.
    * - 0x04 to 0x06
      - ``TAP1`` to ``TAP3``
      - rw
@@ -401,6 +430,9 @@ addresses read as 0 and ignore writes.
      - shadows of ``class[0..7]``
 
 ``LOL_CFG`` resets to a window of 1 word and a threshold of 16 errors.
+``CTLE_LIMIT`` was added in release 1.1. In release 1.0 address 0x03 is
+unlisted, so it reads 0 and ignores writes, and the code's window is fixed at
+0 to 15.
 
 Top
 ---

@@ -234,6 +234,19 @@ which ``adc_valid`` is high. The word format, the decision and error rules,
 the adaptation arithmetic, the checker and the counters are defined in
 Interface, section "Lane tile".
 
+Release 1.1 adds the CTLE code window. The ``CTLE_LIMIT`` register at lane
+address 0x03 holds ``code_min`` and ``code_max``, and adaptation steps the code
+only toward or inside that window, as Interface, section "Adaptation", gives.
+The adaptation compares the code with the two fields in stage 6, where release
+1.0 compared it with the constants 0 and 15, so no stage or latency changes. At
+its reset value the tile behaves as in release 1.0, apart from the register
+itself, which reads 0x0000_0F00 where release 1.0 read 0. Ports, the snapshot
+record and the top's address map are unchanged, so the top's RTL and layout and
+the tile's abstract are the same in both releases, while the tile's netlist,
+layout, parasitics and timing views are new. The change is made as an
+engineering change order on the routed 1.0 tile (see Integration, section
+"Release 1.1").
+
 Pipeline
 ~~~~~~~~
 
