@@ -36,6 +36,41 @@ records. The hand-off set, built by `make signoff` (which ends with
 
 `doc/integration.rst` lists every view with its source and caveats.
 
+## Release 1.1 (in progress, not signed off)
+
+Release 1.1 adds the `CTLE_LIMIT` register at lane address 0x03, a window
+(`code_min`, `code_max`) that adaptation keeps the CTLE code in
+(`doc/interface.rst`, "Adaptation" and "Registers"). It is made as an
+engineering change order on the routed 1.0 tile (`doc/integration.rst`,
+"Release 1.1"), with the RTL change as a patch in `eco/` on the frozen
+sources. Release 1.0 is unchanged, and every figure in this README is still
+release 1.0's. The state at the latest commit:
+
+- Done: the specification; the RTL patch (`eco/01_rtl_ctle_limit.patch`,
+  8 new flops, comparisons with the window in place of 0 and 15); the change
+  order stage (`make eco`), whose first run on the 1.0 tile added 196 cells,
+  removed 114, routed the touched nets again and ended at +30.5 ps setup in
+  the flow's SS check against +31.0 ps for release 1.0 at the same stage; the
+  design descriptions and sign-off configurations of the 1.1 tile and of the
+  top with it (`signoff/lane_tile_eco.toml`, `signoff/bert_top_eco.toml`), which
+  include the locked limits; the top's 1.0 layout with the 1.1 tile merged
+  (`make eco-top`). A first `frozen` check of the 1.1 tile (sign-off run with
+  `--only frozen`) found pins, pin order and outline unchanged, and 114 removed
+  and 3 moved 1.0 cells, and 8 new flops on the clock tree; the stage now keeps
+  the 1.0 cells locked through its repair, which has not been run again.
+- Open: the model, case and testbench patches of the change (the 1.0 bench
+  fails the patched RTL only where it expects 0x03 to read 0: tile
+  `test=regs` and `test=reset`, top `test=lanes`); the `except` list and
+  goals of the `frozen` tables; equivalence of the 1.1 netlist with the
+  patched RTL; the views of the 1.1 tile and the check that its LEF equals
+  1.0's; `signoff run` of both 1.1 configurations, the own checks on them,
+  the top's DRC with `--seed 2` and `--seed 3`, CI's function checks of the
+  patched RTL, and the release 1.1 record. The sign-off `rtl` check of the
+  1.0 tile leaves 87 of 10,504 compare points (the LMS sign counters
+  `u_lms_adapt.count[*]`) on 20,000 random cycles; the flow's equivalence
+  check proves the placed netlist, but the routed netlist has no full proof
+  of those points yet.
+
 ## Targets and results
 
 Every figure comes from one `make signoff` of commit 5f79cc9 from an empty
