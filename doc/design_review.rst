@@ -192,6 +192,24 @@ testbenches name them, with the tile's runs marked "tile" and the top's "top".
        is issued, and the pending bit is set only when no entry is free.
      - top ``test=snapshot`` with colliding APB reads, and top
        ``test=workload`` at interval 2
+   * - E1
+     - The first text of the release 1.1 change was worked against the
+       interface manual alone (window edges, a write in the cycle of a step,
+       ``code_min`` above ``code_max``, reset in mid-adaptation, scan and
+       clock of the new register). It said that the code moves only inside
+       the window, which an outside code contradicts, did not give the first
+       word that uses a new window, said that the tile behaves as 1.0 at reset
+       although 0x03 now reads 0x0000_0F00, and did not say where the new
+       flops are scanned and clocked.
+     - M
+     - The stepping rules are stated for codes outside the window and for an
+       empty window, with examples, and the first word that uses a
+       ``CTLE_LIMIT`` write is given. The specification names 0x03 as the one
+       difference at reset. The integration notes place the new flops in a
+       scan chain and on a leaf of the ``core_clk`` tree. Still open from that
+       review: the reset values of ``PA`` and ``IC``, what a ``CTLE_CODE``
+       write does to them, and the steps with ``ADAPT_CTRL[4]`` at 0.
+     - not yet covered: the release 1.1 bench patch is still to come
 
 No fault was found in the DFE word boundary and the LMS signs, the 8-cycle
 adaptation loop, the record layout, the number of SRAMs and their mapping, the
