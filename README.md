@@ -53,8 +53,9 @@ release 1.0's. The state at the latest commit:
   the flow's SS check against +31.0 ps for release 1.0 at the same stage; the
   design descriptions and sign-off configurations of the 1.1 tile and of the
   top with it (`signoff/lane_tile_eco.toml`, `signoff/bert_top_eco.toml`), which
-  include the locked limits; the top's 1.0 layout with the 1.1 tile merged
-  (`make eco-top`). A first `frozen` check of the 1.1 tile (sign-off run with
+  include the locked limits. The rules for the 1.1 tile's views
+  (`make eco-views`) and for the top's 1.0 layout with the 1.1 tile merged
+  (`make eco-top`) are written but have not been run. A first `frozen` check of the 1.1 tile (sign-off run with
   `--only frozen`) found pins, pin order and outline unchanged, and 114 removed
   and 3 moved 1.0 cells, and 8 new flops on the clock tree; the stage now keeps
   the 1.0 cells locked through its repair, which has not been run again.
