@@ -39,3 +39,14 @@ equivalence_job = tools/eqcheck/$(1).yaml
 equivalence = sed -e 's|@PLATFORM@|$(PLATFORM_DIR)|g' -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' \
 	-e 's|@WALL@|$(EQUIVALENCE_WALL)|' $(call equivalence_job,$(1)) > $(2)/job.yaml && \
 	cd $(2) && $(EQUIVALENCE) --config job.yaml > $(3) 2>&1
+
+# $(call equivalence_run,JOB,FOLDER,HINTS), HINTS as a job list such as ['in/stages'] or [];
+# the exit status goes to FOLDER/JOB.status, and only 0 is a proof
+equivalence_run = sed -e 's|@PLATFORM@|$(PLATFORM_DIR)|g' -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' \
+	-e 's|@WALL@|$(EQUIVALENCE_WALL)|' -e "s|@HINTS@|$(3)|" $(call equivalence_job,$(1)) > $(2)/$(1).yaml && \
+	( cd -P $(2) && $(EQUIVALENCE) --config $(1).yaml > $(1).out 2>&1; echo $$? > $(1).status )
+# exit status of a run that found a difference, as against no answer or a refused input
+EQUIVALENCE_DIFFERS := 1
+# $(call equivalence_result,JOB,FOLDER): verdict and figures of a run, failing unless it was a proof
+equivalence_result = echo '$(1):' && sed -n 's/.*\] Verdict: /  /p' $(2)/$(1).out && \
+	grep -h -E '^"(comparison|counted|resources)"' $(2)/$(1).json | sed 's/^/  /' && test "$$(cat $(2)/$(1).status)" = 0
