@@ -517,6 +517,238 @@ rounded up to 10 mV. The top's own worst point is judged the same way. A
 missing table, column or tile node fails the check. It was seen to fail with
 a limit of 1% (``--limit-pct 1.0``) and with the top's ``ir`` folder missing.
 
+Equivalence of the routed tile
+------------------------------
+
+CI proves the placed, scan-stitched netlist (``7_legalize.v``) equal to the
+RTL. ``make tile-equiv-routed`` does the same for the routed netlist that is
+signed off (``build/lane_tile/12_finish.v``). The sign-off command's ``rtl``
+check of release 1.0 left 87 of its 10,504 compare points to 20,000 random
+cycles, because its own solver did not decide them. This target proves them
+with the equivalence checker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers left undecided by the ``rtl`` check
+     - bits
+   * - ``u_lms_adapt.count``
+     - 25
+   * - ``u_prbs_check.class_counts``
+     - 34
+   * - ``u_prbs_check.window_sum``
+     - 13
+   * - ``u_prbs_check.window_count``
+     - 8
+   * - ``u_prbs_check.error_count``
+     - 5
+   * - ``u_prbs_check.state``
+     - 2
+
+The reference is written from the file list with ``scan_out`` removed, and
+``scan_en`` is held at 0. The netlist is copied without ``scan_out`` and
+without the fill, tap and decap cells, which have no logic and no connected
+pin (19,842 instances in release 1.0). The checker is then told to refuse
+any other cell that it has no model for, so no cell is dropped unseen. Clock
+tree buffers, hold buffers and the clock gates are read as logic. The tile
+has no lockup latches.
+
+Two proofs run on the same inputs, and each must end with a proof of
+equivalence. A difference, a refused input, a time-out (``EQUIVALENCE_WALL``,
+1800 s) or no answer fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - registers
+     - pulses on clocks and resets
+   * - whole tile
+     - compared through the outputs, so that a register may be moved or
+       merged
+     - checked, as in the placed-netlist proof
+   * - register by register
+     - each register of the RTL paired with one flop, whose next state must
+       equal the RTL's (a flop may hold the complement)
+     - not checked, because in this mode the rule flags the data of the flop
+       that registers ``port_reset``
+
+The variables below select the inputs. A file list whose sources lie beside
+it in a copied tree, but which names them from the checkout (as
+``build/eco/src/rtl/lane_tile.f`` does), is refused, because it would read the
+frozen RTL. The hints are the stage files of the netlist's synthesis. They
+only guide the search and are not trusted, so a wrong set can slow a proof
+but not pass it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``TILE_EQUIV_ROUTED_NETLIST``
+     - ``build/lane_tile/12_finish.v``
+   * - ``TILE_EQUIV_ROUTED_FILELIST``
+     - ``rtl/lane_tile.f``
+   * - ``TILE_EQUIV_ROUTED_HINTS``
+     - ``build/lane_tile/synth/stages``, empty for none
+   * - ``TILE_EQUIV_ROUTED_DIR``
+     - ``build/lane_tile/equiv_routed``
+   * - ``TILE_EQUIV_ROUTED_REPORT``
+     - ``build/lane_tile/reports/equiv_routed.rpt``
+   * - ``TILE_EQUIV_ROUTED_AFTER``
+     - ``build/lane_tile/12_finish.odb``, the target that writes the netlist
+
+Another netlist gets a target of its own from the macro
+``netlist_equivalence`` in ``mk/equiv.mk``, with the same variables under
+another prefix. The call must come after the macro in that file, because
+``mk/eco.mk`` is read before it.
+
+``make tile-equiv-fault`` copies the routed netlist with the next state of
+``u_lms_adapt.count[2][3]`` inverted (``EQUIV_FAULT_REGISTER``) and passes
+only when both proofs report a difference.
+
+The runs below were made on the release 1.0 layout, with 8 threads. The
+times are those of each proof, and the sum is close to the target's time.
+Other jobs ran on the machine at the same time, and a repeat of the first run
+took 8.5 and 76.5 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - RTL
+     - hints
+     - result
+     - whole tile
+     - register by register
+   * - ``12_finish.v``
+     - 1.0
+     - 1.0
+     - equivalent
+     - 6.2 s
+     - 56.2 s
+   * - ``12_finish.v``
+     - 1.0
+     - none
+     - equivalent
+     - 16.5 s
+     - 29.3 s
+   * - sign-off ``layout/final.v``
+     - 1.0
+     - 1.0
+     - equivalent
+     - 6.5 s
+     - 55.0 s
+   * - ECO ``final.v``, first netlist of the ECO stage
+     - ECO
+     - ECO
+     - equivalent
+     - 17.5 s
+     - 69.7 s
+   * - ECO ``final.v``
+     - ECO
+     - none
+     - equivalent
+     - 29.9 s
+     - 35.2 s
+   * - ECO ``final.v``
+     - ECO
+     - 1.0
+     - equivalent
+     - 97.2 s
+     - 67.3 s
+   * - ``12_finish.v``, ``u_lms_adapt.count[2][3]`` inverted
+     - 1.0
+     - 1.0
+     - difference in both, the flop named among the suspects
+     - 25.5 s
+     - 46.5 s
+   * - ``12_finish.v``
+     - ECO
+     - none
+     - difference in both, ``code_min`` and ``code_max`` without a partner
+     - 11.8 s
+     - 15.9 s
+   * - ``12_finish.v``
+     - ``build/eco/src/rtl/lane_tile.f``
+     - 1.0
+     - refused before the proofs
+     - none
+     - none
+
+Every proof of 1.0 compared all 88 outputs and paired all 3,497 storage
+elements of both designs (3,472 flops and the latches of 25 clock gates), with
+no point left open, cut or skipped. The ECO netlist has 3,505. The report of
+the checker gives these counts but no list of registers by name, so the
+points above were also planted as faults, one at a time, as
+``tile-equiv-fault`` does, without hints and with 4 threads. Bit 5 of the
+LMS counters, which sign-off did prove, was added. Every faulty netlist failed
+the target. A fault that took no answer is one that the checker neither
+proved nor showed at the ports within its search, and it fails as a difference
+does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - faults
+     - difference, whole tile
+     - difference, register by register
+     - no answer
+     - time of a fault
+   * - ``u_lms_adapt.count`` bits 0 to 4
+     - 25
+     - 25
+     - 25
+     - none
+     - 23 to 47 s
+   * - ``u_lms_adapt.count`` bit 5
+     - 5
+     - 5
+     - 5
+     - none
+     - 23 to 40 s
+   * - ``u_prbs_check.class_counts``
+     - 34
+     - 34
+     - 32
+     - 2 register by register (bits 42 and 46)
+     - 25 to 86 s
+   * - ``u_prbs_check.error_count``
+     - 5
+     - 5
+     - 5
+     - none
+     - 21 to 22 s
+   * - ``u_prbs_check.state``
+     - 2
+     - 2
+     - 2
+     - none
+     - 24 s
+   * - ``u_prbs_check.window_count``
+     - 6 of 8 (bits 0 to 5)
+     - none
+     - none
+     - 6 in both
+     - 438 to 504 s
+   * - ``u_prbs_check.window_sum``
+     - 2 of 13 (bits 0 and 12)
+     - 1 (bit 12)
+     - none
+     - bit 0 in both, bit 12 register by register
+     - 263 to 496 s
+
+The runs of the window registers took about eight minutes each, so
+``window_count`` bits 6 and 7 and ``window_sum`` bits 1 to 11 were not run.
+These faults were not shown as a difference, but the proofs of the netlists
+above, which the checker completed, include those registers.
+
+The ECO netlist mixes gates of the 1.0 synthesis with the cones of the ECO
+synthesis, and proved equivalent with either set of hints and without any. It
+was fastest without hints, so hints can be left out for a netlist that was
+edited after synthesis.
+
 Results
 -------
 
