@@ -67,10 +67,12 @@ release 1.0's. The state at the latest commit:
   1.0's; `signoff run` of both 1.1 configurations, the own checks on them,
   the top's DRC with `--seed 2` and `--seed 3`, CI's function checks of the
   patched RTL, and the release 1.1 record. The sign-off `rtl` check of the
-  1.0 tile leaves 87 of 10,504 compare points (the LMS sign counters
-  `u_lms_adapt.count[*]`) on 20,000 random cycles; the flow's equivalence
-  check proves the placed netlist, but the routed netlist has no full proof
-  of those points yet.
+  1.0 tile leaves 87 of 10,504 compare points (25 in `u_lms_adapt.count`,
+  62 in `u_prbs_check`) on 20,000 random cycles. `make tile-equiv-routed`
+  proves the routed 1.0 netlist equal to the RTL with every register point
+  compared, those 87 included (`doc/checks.rst`, "Equivalence of the routed
+  tile"); it was run on the 1.0 layout, and is not yet part of
+  `make signoff` or CI.
 
 ## Targets and results
 
