@@ -35,10 +35,9 @@ ECO_FILELIST := $(ECO_DIR)/lane_tile.f
 ECO_NETLIST := $(ECO_TILE)/synth/lane_tile.v
 ECO_START := build/lane_tile/12_finish
 
-# registers whose next state the change alters: the code, the read data of the new
-# address, and the two new fields; a register missed here fails the equivalence check
-ECO_REGISTERS := 'u_lms_adapt\.ctle_code\[\d+\]' 'u_lane_regs\.reg_rdata\[([0-3]|8|9|10|11)\]' \
-	'u_lane_regs\.code_min\[\d+\]' 'u_lane_regs\.code_max\[\d+\]'
+# registers whose next state the change alters, one pattern a line
+ECO_REGISTER_FILE := eco/registers
+ECO_REGISTERS := $(shell sed -e '/^\s*\#/d' -e '/^\s*$$/d' -e "s/.*/'&'/" $(ECO_REGISTER_FILE))
 
 $(ECO_FILELIST): $(ECO_SRC)/applied
 	sed -e 's|^\(\s*\)\(rtl/\)|\1$(ECO_SRC)/\2|' $(ECO_SRC)/rtl/lane_tile.f > $@
@@ -63,7 +62,7 @@ ECO_LIBS = $(addprefix --lib ,$(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF S
 ECO_EDITS := $(ECO_TILE)/edits.tcl
 
 $(ECO_KEYS)/edits.key: $(ECO_KEYS)/synth.key build/lane_tile/keys/12_finish.key FORCE
-	@$(PYTHON) scripts/flow/stamp.py $@ $(filter-out FORCE,$^) scripts/flow/eco_patch.py mk/eco.mk
+	@$(PYTHON) scripts/flow/stamp.py $@ $(filter-out FORCE,$^) scripts/flow/eco_patch.py $(ECO_REGISTER_FILE)
 
 $(ECO_EDITS): $(ECO_KEYS)/edits.key | $(ECO_NETLIST) $(ECO_START).odb
 	$(PYTHON) scripts/flow/eco_patch.py --old $(ECO_START).v --new $(ECO_NETLIST) $(ECO_LEFS) $(ECO_LIBS) \
@@ -152,10 +151,78 @@ $(ECO_VIEWS)/lane_tile.lef $(ECO_VIEWS)/lane_tile.v $(ECO_VIEWS)/lane_tile.sdc: 
 
 ECO_VIEW_FILES := $(foreach corner,ss tt ff,$(ECO_VIEWS)/lane_tile_$(corner).lib) $(ECO_VIEWS)/lane_tile.lef
 
-# the abstract that the top was built with must not change
-$(ECO_REPORTS)/abstract.rpt: $(ECO_VIEWS)/lane_tile.lef
-	cmp $(ECO_VIEWS)/lane_tile.lef build/lane_tile/views/lane_tile.lef \
-		&& echo "lane_tile.lef of the change equals release 1.0's byte for byte" > $@
+# the abstract that the top was built with: its size and pins must not change; its obstructions
+# follow the tile's routing, and the top's own shapes are checked against them by eco-clearance
+$(ECO_REPORTS)/abstract.rpt: $(ECO_VIEWS)/lane_tile.lef build/lane_tile/views/lane_tile.lef
+	if cmp -s $^; then \
+		echo "lane_tile.lef of the change equals release 1.0's byte for byte" > $@; \
+	else \
+		diff <(sed '/^  OBS/,/^  END *$$/d' $<) <(sed '/^  OBS/,/^  END *$$/d' $(word 2,$^)) \
+			|| { echo "lane_tile.lef of the change differs from release 1.0's outside its obstructions"; exit 1; }; \
+		echo "lane_tile.lef of the change differs from release 1.0's in its obstructions only" \
+			"($$(diff $^ | grep -c '^[<>]') lines differ); size, pins and pin shapes are equal" > $@; \
+	fi
+	cat $@
 
 .PHONY: eco-views
 eco-views: $(ECO_VIEW_FILES) $(ECO_REPORTS)/abstract.rpt
+
+# sign-off of release 1.1; make signoff reaches these after release 1.0's runs and checks
+ECO_TILE_SIGNOFF_RUN := build/signoff/lane_tile_eco
+ECO_TOP_SIGNOFF_RUN := build/signoff/bert_top_eco
+
+.PHONY: eco-tile-signoff eco-top-signoff eco-signoff-checks eco-checks eco-handoff-sims
+
+eco-tile-signoff: eco eco-views eco-equiv
+	$(SIGNOFF) run signoff/lane_tile_eco.toml -j 8 $(SIGNOFF_RECORD) --out $(ECO_TILE_SIGNOFF_RUN)
+
+eco-top-signoff: eco-tile-signoff eco-top
+	$(SIGNOFF) run signoff/bert_top_eco.toml -j 8 $(SIGNOFF_RECORD) --out $(ECO_TOP_SIGNOFF_RUN)
+
+# the project's own checks on the 1.1 layouts, netlists and patched RTL, in folders of their own;
+# the formal proofs and the settling runs cover units and a bridge that the change leaves alone
+ECO_CHECK_VARS = CHECK_DIR=build/checks_eco HANDOFF_DIR=build/handoff_eco CHECK_RTL_STEPS= \
+	TILE_SIGNOFF_RUN=$(ECO_TILE_SIGNOFF_RUN) TOP_SIGNOFF_RUN=$(ECO_TOP_SIGNOFF_RUN) \
+	CHECK_TILE_VIEWS=$(ECO_VIEWS) CHECK_TILE_ABSTRACT=$(ECO_VIEWS)/lane_tile.lef TILE_MODEL_SCRATCH=build/tile_model_eco \
+	CHECK_TILE_RTL="$(call design_files,designs/lane_tile_eco.json)" CHECK_TOP_RTL="$(call design_files,designs/bert_top_eco.json)"
+
+eco-checks: eco-clearance eco-clearance-fault | $(ECO_SRC)/applied
+	$(MAKE) checks $(ECO_CHECK_VARS)
+
+eco-handoff-sims:
+	$(MAKE) handoff-sims $(ECO_CHECK_VARS)
+
+eco-signoff-checks: eco-top-signoff
+	$(MAKE) eco-checks
+	$(MAKE) eco-handoff-sims views
+
+SIGNOFF_TARGETS += eco-top-signoff eco-signoff-checks
+CLEAN_DIRS += build/checks_eco build/handoff_eco build/tile_model_eco
+
+# the top's deck on two further draws of its windows, on the 1.1 layout
+ECO_DRC_SEEDS := 2 3
+
+.PHONY: eco-top-drc-seeds
+eco-top-drc-seeds: eco-top-signoff
+	for seed in $(ECO_DRC_SEEDS); do \
+		$(SIGNOFF) run signoff/bert_top_eco.toml --only drc --seed $$seed -j 8 --out build/signoff/bert_top_eco_drc_seed$$seed || exit 1; \
+	done
+
+SIGNOFF_TARGETS += eco-top-drc-seeds
+
+# shapes that the change adds to the tile against the top's own shapes over each copy, and the
+# same with one of the top's shapes drawn into the tile, which must fail
+ECO_CLEARANCE := $(KLAYOUT_PYTHON) scripts/checks/tile_clearance.py --old build/lane_tile/12_finish.gds \
+	--new $(ECO_TILE)/final.gds --top $(ECO_TOP)/final.gds --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--tile lane_tile --top-cell bert_top
+
+.PHONY: eco-clearance eco-clearance-fault
+eco-clearance: $(ECO_TOP)/final.gds
+	@mkdir -p $(ECO_REPORTS)
+	$(ECO_CLEARANCE) > $(ECO_REPORTS)/clearance.rpt; status=$$?; cat $(ECO_REPORTS)/clearance.rpt; exit $$status
+
+eco-clearance-fault: $(ECO_TOP)/final.gds
+	@mkdir -p $(ECO_REPORTS)
+	! $(ECO_CLEARANCE) --plant M6 > $(ECO_REPORTS)/clearance_fault.rpt
+	grep -q '^TILE CLEARANCE FAIL' $(ECO_REPORTS)/clearance_fault.rpt
+	@tail -n 1 $(ECO_REPORTS)/clearance_fault.rpt

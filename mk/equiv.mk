@@ -83,3 +83,14 @@ tile-equiv-fault: | $(TILE_EQUIV_ROUTED_AFTER)
 	@echo "the fault in $(EQUIV_FAULT_REGISTER) was found by $(EQUIV_JOBS)"
 
 .PHONY: tile-equiv-fault
+
+# the tile of release 1.1 against the patched RTL; the change's own synthesis is no hint
+# for the routed netlist, which keeps the 1.0 logic around the patch, so none is given
+ECO_EQUIV_NETLIST ?= build/lane_tile_eco/final.v
+ECO_EQUIV_FILELIST ?= build/eco/lane_tile.f
+ECO_EQUIV_HINTS :=
+ECO_EQUIV_DIR ?= build/lane_tile_eco/equiv
+ECO_EQUIV_REPORT ?= build/lane_tile_eco/reports/equiv.rpt
+ECO_EQUIV_AFTER ?= build/lane_tile_eco/final.odb
+
+$(eval $(call netlist_equivalence,eco-equiv,ECO_EQUIV))
