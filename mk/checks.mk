@@ -2,7 +2,7 @@ ifndef CHECKS_TOOLS_INCLUDED
 include tools/checks.mk
 endif
 
-CHECK_DIR := build/checks
+CHECK_DIR ?= build/checks
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_CELLS := $(CHECK_DIR)/asap7_cells.v
 CHECK_SRAM_MODEL ?= tb/sram_fault_pkg.sv tb/models/fakeram_256x64.sv
@@ -25,6 +25,9 @@ top_signed_off = $(wildcard $(TOP_SIGNOFF_RUN)/layout/final.v)
 CHECK_TOP_NETLIST ?= $(if $(top_signed_off),$(TOP_SIGNOFF_RUN)/layout/final.v,build/bert_top/final.v)
 CHECK_TOP_SPEF ?= $(if $(top_signed_off),$(TOP_SIGNOFF_RUN)/parasitics,build/bert_top/final.spef)
 CHECK_SCAN_TILE_NETLIST ?= $(CHECK_TILE_NETLIST)
+
+# checks of the RTL alone, which a run on a changed netlist may leave out
+CHECK_RTL_STEPS ?= formal sim-settling
 
 # rtl from each level's design description
 design_files = $(shell $(CHECK_PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' $(1) 2>/dev/null)
@@ -192,7 +195,7 @@ ir-images:
 	done
 
 # every check whose inputs exist
-checks_ready = formal sim-settling \
+checks_ready = $(CHECK_RTL_STEPS) \
 	$(if $(CHECK_TILE_DEF),check-layout-tile) \
 	$(if $(and $(CHECK_TOP_DEF),$(CHECK_TILE_ABSTRACT)),check-layout-top) \
 	$(if $(wildcard designs/lane_tile.json),check-reset-x-tile-rtl) \
@@ -205,4 +208,5 @@ checks_ready = formal sim-settling \
 
 checks: $(checks_ready)
 	@echo "checks run: $(strip $(checks_ready))"
-	@echo "checks without inputs, not run: $(strip $(filter-out $(checks_ready),$(CHECK_STEPS)))"
+	@echo "checks of the RTL alone left out: $(or $(strip $(filter-out $(CHECK_RTL_STEPS),formal sim-settling)),none)"
+	@echo "checks without inputs, not run: $(strip $(filter-out $(checks_ready) formal sim-settling,$(CHECK_STEPS)))"

@@ -27,7 +27,7 @@ top-signoff: tile-signoff top
 
 signoff-checks: top-signoff
 	$(MAKE) checks
-	$(MAKE) handoff-sims views
+	$(MAKE) handoff-sims handoff-tile handoff-top
 
 SIGNOFF_TARGETS += top-signoff signoff-checks
 
@@ -38,3 +38,5 @@ RELEASE_OUT := build/release
 release:
 	$(SIGNOFF) run signoff/lane_tile.toml --release -j 8 --out $(RELEASE_OUT)/lane_tile
 	$(SIGNOFF) run signoff/bert_top.toml --release -j 8 --out $(RELEASE_OUT)/bert_top
+	$(SIGNOFF) run signoff/lane_tile_eco.toml --release -j 8 --out $(RELEASE_OUT)/lane_tile_eco
+	$(SIGNOFF) run signoff/bert_top_eco.toml --release -j 8 --out $(RELEASE_OUT)/bert_top_eco

@@ -74,3 +74,56 @@ handoff-top: $(HANDOFF_TOP_FILES)
 	cd $(HANDOFF_TOP) && sha256sum $(notdir $(HANDOFF_TOP_FILES)) > MANIFEST
 
 VIEW_TARGETS += handoff-tile handoff-top
+
+# hand-off set of release 1.1: the changed tile's views, and the 1.0 top with the changed tile's GDS
+ECO_HANDOFF := build/views_1.1
+ECO_HANDOFF_TILE := $(ECO_HANDOFF)/lane_tile
+ECO_HANDOFF_TOP := $(ECO_HANDOFF)/bert_top
+
+ECO_HANDOFF_TILE_FILES := $(addprefix $(ECO_HANDOFF_TILE)/lane_tile.,lef gds v) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF_TILE)/lane_tile_$(corner).lib $(ECO_HANDOFF_TILE)/lane_tile_$(corner).spef) \
+	$(foreach mode,$(TILE_MODES),$(ECO_HANDOFF_TILE)/lane_tile.$(mode).sdc)
+
+$(ECO_HANDOFF_TILE)/lane_tile.lef: $(ECO_VIEWS)/lane_tile.lef $(ECO_REPORTS)/abstract.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_HANDOFF_TILE)/lane_tile_%.lib: $(ECO_VIEWS)/lane_tile_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_HANDOFF_TILE)/lane_tile.gds: $(ECO_TILE)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_HANDOFF_TILE)/lane_tile.v: $(ECO_TILE)/final.odb
+	@mkdir -p $(@D)
+	cp $(ECO_TILE)/final.v $@
+$(ECO_HANDOFF_TILE)/lane_tile_%.spef: $(ECO_VIEW_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF_TILE)/lane_tile.%.sdc: constraints/lane_tile/%.sdc $(ECO_VIEW_SPEF) flow/common/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	FLOW_THREADS=$(LAYOUT_THREADS) FLOW_IN=$(ECO_TILE)/final.odb HANDOFF_MACRO_LEFS= HANDOFF_MACRO_LIBS= \
+	HANDOFF_SPEF=$(ECO_VIEW_SPEF) HANDOFF_MODE=$* HANDOFF_SDC=$< HANDOFF_OUT=$@ \
+	$(call layout,flow/common/handoff_sdc.tcl,$(ECO_LOGS)/handoff_sdc_$*.log) || { tail -20 $(ECO_LOGS)/handoff_sdc_$*.log; rm -f $@; exit 1; }
+	@$(call layout_log_check,$(ECO_LOGS)/handoff_sdc_$*.log) || { rm -f $@; exit 1; }
+
+# the top's database, netlist, parasitics and constraints are release 1.0's, whose tile abstract is unchanged
+ECO_HANDOFF_TOP_FILES := $(addprefix $(ECO_HANDOFF_TOP)/bert_top.,odb def v gds) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF_TOP)/bert_top_$(corner).spef) \
+	$(foreach mode,$(TOP_MODES),$(ECO_HANDOFF_TOP)/bert_top.$(mode).sdc)
+
+$(ECO_HANDOFF_TOP)/bert_top.gds: $(ECO_TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(filter-out %.gds,$(ECO_HANDOFF_TOP_FILES)): $(ECO_HANDOFF_TOP)/%: $(HANDOFF_TOP)/% $(ECO_REPORTS)/abstract.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_HANDOFF_TILE_FILES) $(ECO_HANDOFF_TOP_FILES)
+	cd $(ECO_HANDOFF_TILE) && sha256sum $(notdir $(ECO_HANDOFF_TILE_FILES)) > MANIFEST
+	cd $(ECO_HANDOFF_TOP) && sha256sum $(notdir $(ECO_HANDOFF_TOP_FILES)) > MANIFEST
+	cp $(ECO_REPORTS)/abstract.rpt $(ECO_HANDOFF)/abstract.rpt
+
+VIEW_TARGETS += eco-handoff
+CLEAN_DIRS += $(ECO_HANDOFF)
