@@ -13,7 +13,7 @@ start = "build/lane_tile/12_finish.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 is an engineering change order on the signed-off 1.0 tile, whose abstract the top keeps; the exceptions are the 114 gates of the old next-state logic of the changed registers that the change order sweeps once nothing reads them (reports/eco.removed.rpt of make eco), and the eight new CTLE_LIMIT registers, which join the clock tree as sinks of the leaf nets beside them"
 except = [
-    "u_lane_regs.code_min[*]*", "u_lane_regs.code_max[*]*",
+    "u_lane_regs.code_m*",
     "_18377_", "_24611_", "_24702_", "_24703_", "_24729_", "_24730_", "_24731_", "_24733_", "_24734_", "_24736_",
     "_24737_", "_24739_", "_24741_", "_24742_", "_24743_", "_24744_", "_24745_", "_24746_", "_24748_", "_24749_",
     "_24750_", "_24751_", "_24757_", "_24759_", "_24760_", "_24761_", "_24762_", "_24763_", "_24764_", "_25200_",

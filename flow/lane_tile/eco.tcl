@@ -18,8 +18,14 @@ global_route -start_incremental
 set ::eco_new_cells {}
 set ::eco_touched_nets [dict create]
 
+# the netlist reader keeps the brackets of an escaped name escaped, as in u_lane_regs.record_taps\[9\]
+proc eco_odb_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc eco_find_inst {name} {
-    set inst [$::block findInst $name]
+    set inst [$::block findInst [eco_odb_name $name]]
+    if {$inst eq "NULL"} { set inst [$::block findInst $name] }
     if {$inst eq "NULL"} { error "eco: no instance $name" }
     return $inst
 }
@@ -50,6 +56,7 @@ proc eco_net {name} {
 proc eco_cell {name master_name} {
     set master [$::db findMaster $master_name]
     if {$master eq "NULL"} { error "eco: no master $master_name" }
+    set name [eco_odb_name $name]
     if {[$::block findInst $name] ne "NULL"} { error "eco: instance $name exists" }
     lappend ::eco_new_cells [odb::dbInst_create $::block $master $name]
 }
