@@ -749,6 +749,33 @@ synthesis, and proved equivalent with either set of hints and without any. It
 was fastest without hints, so hints can be left out for a netlist that was
 edited after synthesis.
 
+Checks of release 1.1
+---------------------
+
+``make eco-checks`` runs ``make checks`` on the 1.1 tile and the top that
+holds it, with the inputs of the two 1.1 sign-off runs
+(``build/signoff/lane_tile_eco`` and ``build/signoff/bert_top_eco``), the
+1.1 tile's views and abstract, and the file lists of the patched RTL in
+``designs/lane_tile_eco.json`` and ``designs/bert_top_eco.json``. Its results go
+to ``build/checks_eco``. ``make eco-handoff-sims`` runs the memory BIST and scan
+simulations on the 1.1 netlists into ``build/handoff_eco``. The counter proofs
+and the settling sweeps read only RTL that the change leaves alone (the
+counters, the aggregation and the APB bridge), so they are left out at 1.1
+(``CHECK_RTL_STEPS`` empty), and ``make checks`` says so.
+
+The top keeps the routing that it made against the 1.0 abstract, while the
+wires that the change order adds follow the tile's own routing, so the 1.1
+abstract differs from 1.0's in its obstructions. ``make eco-clearance`` reads
+the 1.0 and 1.1 tile GDS and the 1.1 top GDS, takes every shape on M1 to M9 and
+V1 to V8 that the 1.1 tile has and the 1.0 tile has not, places it at each of
+the eight tile instances, and fails where it comes closer than the layer's
+minimum spacing to a shape of the top's own (the top's cells and vias, not the
+tiles'). Where the top's shape and the tile's shape both touch one pin of the
+tile, they belong to that pin's net, and the spot is counted apart as a pin
+contact, which the top's sign-off ``lvs`` decides. ``make eco-clearance-fault``
+draws one of the top's M6 shapes over the first tile into the 1.1 tile and
+passes only when the check fails.
+
 Results
 -------
 
