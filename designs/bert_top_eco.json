@@ -77,7 +77,9 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=modes"
+      "+test=modes",
+      "+test=ctle_window",
+      "+test=ctle_reset"
     ]
   },
   "spec": "doc/interface.rst",

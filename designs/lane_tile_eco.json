@@ -48,7 +48,10 @@
       "+test=lol",
       "+test=ctle",
       "+test=regs",
-      "+test=reset"
+      "+test=reset",
+      "+test=ctle_window",
+      "+test=ctle_timing",
+      "+test=ctle_limit"
     ]
   },
   "spec": "doc/interface.rst",
