@@ -5,15 +5,24 @@ CI_OUT := build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 4
 
-.PHONY: ci ci-function-tile ci-function-top ci-early-tile ci-early-top top-signoff signoff-checks
+.PHONY: ci ci-function-tile ci-function-top ci-function-tile-eco ci-function-top-eco ci-early-tile ci-early-top \
+	top-signoff signoff-checks
 
-ci: model-test formal sim-settling ci-function-tile ci-function-top tile-ci ci-early-tile top-ci ci-early-top
+ci: model-test model-test-eco formal sim-settling ci-function-tile ci-function-top ci-function-tile-eco ci-function-top-eco \
+	tile-ci ci-early-tile top-ci ci-early-top
 
 ci-function-tile:
 	$(SIGNOFF) run signoff/lane_tile.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_OUT)/function_tile
 
 ci-function-top:
 	$(SIGNOFF) run signoff/bert_top.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_OUT)/function_top
+
+# release 1.1: the same checks on the patched RTL, bench, cases and model
+ci-function-tile-eco: eco-src
+	$(SIGNOFF) run signoff/lane_tile_eco.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_OUT)/function_tile_eco
+
+ci-function-top-eco: eco-src
+	$(SIGNOFF) run signoff/bert_top_eco.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_OUT)/function_top_eco
 
 ci-early-tile: tile-ci
 	$(SIGNOFF) run signoff/lane_tile.toml --early $(TILE_CI_DEF) --out $(CI_OUT)/early_tile
