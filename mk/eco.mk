@@ -42,9 +42,10 @@ ECO_REGISTERS := $(shell sed -e '/^\s*\#/d' -e '/^\s*$$/d' -e "s/.*/'&'/" $(ECO_
 $(ECO_FILELIST): $(ECO_SRC)/applied
 	sed -e 's|^\(\s*\)\(rtl/\)|\1$(ECO_SRC)/\2|' $(ECO_SRC)/rtl/lane_tile.f > $@
 
-# keyed on the committed sources and patches, since the patched copy may not exist yet
-$(ECO_KEYS)/synth.key: FORCE
-	@$(PYTHON) scripts/flow/stamp.py $@ $(ECO_PATCHES) $(shell find rtl -type f | sort) tools/synth/lane_tile.tcl \
+# keyed on the patched RTL, so that a change of the model, cases or bench leaves the layout alone
+$(ECO_KEYS)/synth.key: $(ECO_SRC)/applied FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/flow/stamp.py $@ $$(find $(ECO_SRC)/rtl -type f | sort) tools/synth/lane_tile.tcl \
 		constraints/lane_tile/flow.sdc flow/common/platform.tcl
 
 $(ECO_NETLIST): $(ECO_KEYS)/synth.key | $(ECO_FILELIST)
@@ -177,6 +178,7 @@ eco-tile-signoff: eco eco-views eco-equiv
 	$(SIGNOFF) run signoff/lane_tile_eco.toml -j 8 $(SIGNOFF_RECORD) --out $(ECO_TILE_SIGNOFF_RUN)
 
 eco-top-signoff: eco-tile-signoff eco-top
+	@test -f build/signoff/bert_top/layout/final.odb || { echo "FAIL no sign-off run of the 1.0 top (make top-signoff)"; exit 2; }
 	$(SIGNOFF) run signoff/bert_top_eco.toml -j 8 $(SIGNOFF_RECORD) --out $(ECO_TOP_SIGNOFF_RUN)
 
 # the project's own checks on the 1.1 layouts, netlists and patched RTL, in folders of their own;
