@@ -104,16 +104,17 @@ def main():
         # that pin's net on both sides, which the top's layout-versus-schematic check decides
         conflicts = db.Region()
         at_pins = db.Region()
+        spacing = round(SPACING[name] * 0.001 / top.dbu)
         for placement in placements:
             trans = placement.to_itrans(top.dbu)
             placed = added.transformed(trans)
             placed_drawn = drawn.transformed(trans)
             placed_pins = pins.transformed(trans)
-            near = placed.sized(SPACING[name] - 1) & own
+            near = placed.sized(spacing - 1) & own
             for polygon in near.each():
                 spot = db.Region(polygon)
                 top_shapes = own.interacting(spot)
-                tile_shapes = placed_drawn.interacting(spot.sized(SPACING[name]))
+                tile_shapes = placed_drawn.interacting(spot.sized(spacing))
                 shared = [pin for pin in placed_pins.each()
                           if top_shapes.interacting(db.Region(pin)).count() == top_shapes.count()
                           and not tile_shapes.interacting(db.Region(pin)).is_empty()]
