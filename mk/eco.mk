@@ -69,15 +69,26 @@ $(ECO_EDITS): $(ECO_KEYS)/edits.key | $(ECO_NETLIST) $(ECO_START).odb
 	$(PYTHON) scripts/flow/eco_patch.py --old $(ECO_START).v --new $(ECO_NETLIST) $(ECO_LEFS) $(ECO_LIBS) \
 		$(addprefix --register ,$(ECO_REGISTERS)) --tcl $@ --report $(ECO_REPORTS)/patch.rpt
 
+# keep-outs around the top's own shapes over every copy of the tile, which the top routed
+# against the released abstract and keeps
+ECO_KEEPOUT := $(ECO_TILE)/keepout.tcl
+ECO_KEEPOUT_INPUTS := build/lane_tile/views/lane_tile.lef $(ECO_START).gds build/bert_top/final.gds
+
+$(ECO_KEEPOUT): $(ECO_KEEPOUT_INPUTS) scripts/flow/eco_keepout.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/flow/eco_keepout.py --lef $(word 1,$(ECO_KEEPOUT_INPUTS)) --gds $(ECO_START).gds \
+		--top-gds build/bert_top/final.gds --top-cell bert_top --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--macro $(TILE) --layers M2-M6 --tcl $@
+
 # placement, routing and repair of the patch, then fill and outputs as in the tile's last stage
 ECO_ENV = FLOW_LEVEL=$(TILE) FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_SDC=$(TILE_SDC) FLOW_BUILD=$(ECO_TILE) \
 	FLOW_REPORTS=$(ECO_REPORTS) FLOW_THREADS=$(LAYOUT_THREADS) PYTHON=$(PYTHON)
 
-$(ECO_KEYS)/eco.key: $(ECO_KEYS)/edits.key FORCE
-	@$(PYTHON) scripts/flow/stamp.py $@ $< flow/$(TILE)/eco.tcl flow/$(TILE)/eco_settings.tcl $(FLOW_TOOL_HOOKS) $(TILE_COMMON)
+$(ECO_KEYS)/eco.key: $(ECO_KEYS)/edits.key $(ECO_KEEPOUT) FORCE
+	@$(PYTHON) scripts/flow/stamp.py $@ $< $(ECO_KEEPOUT) flow/$(TILE)/eco.tcl flow/$(TILE)/eco_settings.tcl $(FLOW_TOOL_HOOKS) $(TILE_COMMON)
 
 $(ECO_TILE)/eco.odb: $(ECO_KEYS)/eco.key | $(ECO_EDITS)
-	$(ECO_ENV) FLOW_IN=$(ECO_START).odb FLOW_OUT=$@ ECO_EDITS=$(ECO_EDITS) \
+	$(ECO_ENV) FLOW_IN=$(ECO_START).odb FLOW_OUT=$@ ECO_EDITS=$(ECO_EDITS) ECO_KEEPOUT=$(ECO_KEEPOUT) \
 	$(call layout,flow/$(TILE)/eco.tcl,$(ECO_LOGS)/eco.log) || { rm -f $@; tail -20 $(ECO_LOGS)/eco.log; exit 1; }
 	@$(call layout_log_check,$(ECO_LOGS)/eco.log) || { rm -f $@; exit 1; }
 	@grep '^eco' $(ECO_LOGS)/eco.log
@@ -104,18 +115,22 @@ eco: $(ECO_TILE)/final.odb $(ECO_TILE)/final.gds
 
 CLEAN_DIRS += $(ECO_TILE)
 
+# the abstract that the top reads: the written one with the released abstract's gaps around the
+# top's routes opened again, where the tile draws no metal within a spacing of them
+ECO_ABSTRACT := $(ECO_TILE)/views/lane_tile.carved.lef
+
 # the top of release 1.0, unchanged, with the changed tile's layout merged in
 ECO_TOP := build/bert_top_eco
 ECO_TOP_GDS_INPUTS = --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	--lef $(abspath $(ECO_TILE)/views/lane_tile.lef) --gds $(abspath $(ECO_TILE)/final.gds) --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	--lef $(abspath $(ECO_ABSTRACT)) --gds $(abspath $(ECO_TILE)/final.gds) --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	--allow-empty fakeram_256x64
 
 $(ECO_TOP)/final.def $(ECO_TOP)/final.v: $(ECO_TOP)/final.%: build/bert_top/final.odb
 	@mkdir -p $(@D)
 	cp build/bert_top/final.$* $@
 
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_TILE)/final.gds $(ECO_TILE)/views/lane_tile.lef scripts/flow/gds_merge.py
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_TILE)/final.gds $(ECO_ABSTRACT) scripts/flow/gds_merge.py
 	@mkdir -p $(ECO_TOP)/logs
 	$(KLAYOUT_PYTHON) scripts/flow/gds_merge.py --def $(ECO_TOP)/final.def $(ECO_TOP_GDS_INPUTS) --top bert_top --out $@ \
 		> $(ECO_TOP)/logs/gds_merge.log 2>&1 || { tail $(ECO_TOP)/logs/gds_merge.log; rm -f $@; exit 1; }
@@ -152,9 +167,26 @@ $(ECO_VIEWS)/lane_tile.lef $(ECO_VIEWS)/lane_tile.v $(ECO_VIEWS)/lane_tile.sdc: 
 
 ECO_VIEW_FILES := $(foreach corner,ss tt ff,$(ECO_VIEWS)/lane_tile_$(corner).lib) $(ECO_VIEWS)/lane_tile.lef
 
-# the abstract that the top was built with: its size and pins must not change; its obstructions
-# follow the tile's routing, and the top's own shapes are checked against them by eco-clearance
-$(ECO_REPORTS)/abstract.rpt: $(ECO_VIEWS)/lane_tile.lef build/lane_tile/views/lane_tile.lef
+$(ECO_ABSTRACT): $(ECO_VIEWS)/lane_tile.lef $(ECO_TILE)/final.gds build/bert_top/final.gds build/lane_tile/views/lane_tile.lef \
+		scripts/flow/abstract_carve.py
+	$(KLAYOUT_PYTHON) scripts/flow/abstract_carve.py --lef $< --released build/lane_tile/views/lane_tile.lef \
+		--gds $(ECO_TILE)/final.gds --top-gds build/bert_top/final.gds \
+		--top-cell bert_top --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --macro $(TILE) --layers M2-M6 --out $@ \
+		> $(ECO_LOGS)/abstract_carve.log || { cat $(ECO_LOGS)/abstract_carve.log; rm -f $@; exit 1; }
+	cat $(ECO_LOGS)/abstract_carve.log
+
+# the same with a box of tile metal drawn under one of the top's M6 shapes must fail
+.PHONY: eco-abstract-fault
+eco-abstract-fault: $(ECO_VIEWS)/lane_tile.lef $(ECO_TILE)/final.gds
+	! $(KLAYOUT_PYTHON) scripts/flow/abstract_carve.py --lef $< --released build/lane_tile/views/lane_tile.lef \
+		--gds $(ECO_TILE)/final.gds --top-gds build/bert_top/final.gds \
+		--top-cell bert_top --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --macro $(TILE) --layers M2-M6 --plant M6 \
+		--out $(ECO_VIEWS)/lane_tile.fault.lef > $(ECO_LOGS)/abstract_fault.log
+	grep -q '^ABSTRACT CARVE FAIL' $(ECO_LOGS)/abstract_fault.log
+	@tail -n 1 $(ECO_LOGS)/abstract_fault.log
+
+# the abstract that the top was built with: its size and pins must not change
+$(ECO_REPORTS)/abstract.rpt: $(ECO_ABSTRACT) build/lane_tile/views/lane_tile.lef
 	if cmp -s $^; then \
 		echo "lane_tile.lef of the change equals release 1.0's byte for byte" > $@; \
 	else \
@@ -185,10 +217,10 @@ eco-top-signoff: eco-tile-signoff eco-top
 # the formal proofs and the settling runs cover units and a bridge that the change leaves alone
 ECO_CHECK_VARS = CHECK_DIR=build/checks_eco HANDOFF_DIR=build/handoff_eco CHECK_RTL_STEPS= \
 	TILE_SIGNOFF_RUN=$(ECO_TILE_SIGNOFF_RUN) TOP_SIGNOFF_RUN=$(ECO_TOP_SIGNOFF_RUN) \
-	CHECK_TILE_VIEWS=$(ECO_VIEWS) CHECK_TILE_ABSTRACT=$(ECO_VIEWS)/lane_tile.lef TILE_MODEL_SCRATCH=build/tile_model_eco \
+	CHECK_TILE_VIEWS=$(ECO_VIEWS) CHECK_TILE_ABSTRACT=$(ECO_ABSTRACT) TILE_MODEL_SCRATCH=build/tile_model_eco \
 	CHECK_TILE_RTL="$(call design_files,designs/lane_tile_eco.json)" CHECK_TOP_RTL="$(call design_files,designs/bert_top_eco.json)"
 
-eco-checks: eco-clearance eco-clearance-fault | $(ECO_SRC)/applied
+eco-checks: eco-clearance eco-clearance-fault eco-abstract-fault | $(ECO_SRC)/applied
 	$(MAKE) checks $(ECO_CHECK_VARS)
 
 eco-handoff-sims:

@@ -11,6 +11,16 @@ set db [ord::get_db]
 # parasitics of the routed design, for the timing of the repair
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 remove_fillers
+
+# keep-outs over the released abstract's free area, where the top may route over the tile
+set ::eco_keepouts {}
+proc eco_keepout {layer x0 y0 x1 y1} {
+    set tech_layer [[$::db getTech] findLayer $layer]
+    lappend ::eco_keepouts [odb::dbObstruction_create $::block $tech_layer $x0 $y0 $x1 $y1]
+}
+source $::env(ECO_KEEPOUT)
+puts "eco: [llength $::eco_keepouts] routing keep-outs"
+
 set start_cells [lmap inst [$block getInsts] { $inst getName }]
 global_route -start_incremental
 
@@ -258,5 +268,6 @@ foreach name $start_cells {
 repair_on_routed_wires [setting eco_setup_margin] [setting eco_hold_margin] $platform_dir/rcx_patterns.rules
 foreach inst $held { $inst setDoNotTouch 0 }
 foreach inst $kept { $inst setPlacementStatus PLACED }
+foreach keepout $::eco_keepouts { odb::dbObstruction_destroy $keepout }
 report_stage eco
 save_stage
