@@ -304,49 +304,91 @@ Release 1.1
 
 Release 1.1 adds the ``CTLE_LIMIT`` register (Interface, section "Adaptation").
 It is made as an engineering change order on the routed 1.0 tile, so that
-release 1.0 stays buildable as signed off. The RTL change is a patch in
-``eco/``, which ``make eco-src`` applies to a copy of the sources under
-``build/eco/src``. ``make eco`` then synthesizes the patched RTL, compares every
-net of the new netlist with the routed 1.0 netlist on random values at the
-registers and ports, and copies into the routed database only the cells of the
-changed registers' input cones that the 1.0 netlist does not already hold. The
-old cones' cells that lose every load are removed, every 1.0 cell is locked in
-place, and only the nets whose pins changed are routed again. The eight new
-flops are scan flops, clocked from the nearest existing leaf of the
-``core_clk`` tree, and join the chain that passes nearest to them, which adds
-8 flops to one of the tile's four chains (an even count, so the chain keeps
-its polarity).
-
-The ports, pins, outline and abstract are those of release 1.0, so the top's
-1.0 layout takes the changed tile's GDS, netlist and views unchanged
-(``make eco-top``, ``signoff/bert_top_eco.toml``).
-
-The state of the change order is in the README. The figures of its first runs
-(``build/lane_tile_eco`` of commit 2e18e41 with the patch of this section, not
-signed off) are given below.
+release 1.0 stays buildable as signed off. The RTL, model, case and testbench
+changes are patches in ``eco/``, which ``make eco-src`` applies to a copy of the
+sources under ``build/eco/src``. ``make eco`` then synthesizes the patched RTL,
+compares every net of the new netlist with the routed 1.0 netlist on 4,096
+random values at the registers and ports, and copies into the routed database
+only the cells of the changed registers' input cones that the 1.0 netlist does
+not already hold. The registers whose cones are taken are listed in
+``eco/registers``, and a register missing there makes ``make eco-equiv`` fail.
+The old cones' cells that lose every load are removed, every 1.0 cell stays
+locked in place through placement and repair, and only the nets whose pins
+changed are routed again. The tile's last stage then fills the rows and writes
+the database, netlist, DEF and GDS.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - value
+   * - item
+     - release 1.1
    * - registers with a changed input cone
      - 12 (``ctle_code[3:0]``, ``reg_rdata[3:0]``, ``reg_rdata[11:8]``)
    * - new registers
      - 8 (``code_min[3:0]``, ``code_max[3:0]``)
-   * - nets of the 1.0 netlist reused by the cones
-     - 231
-   * - cells added (cone cells, inverters, flops, repair)
-     - 196
-   * - cells removed
-     - 114
-   * - nets routed again (the router also moves neighbours)
-     - 2,239
-   * - setup at SS after the change order's repair, flow constraints
-     - +30.5 ps (1.0 at the same stage: +31.0 ps)
-   * - hold at FF, flow constraints
-     - +7.2 ps
+   * - patch from the netlists
+     - 170 cone cells, 14 inverters and 8 flops, on 231 nets of the 1.0
+       netlist
+   * - cells added, removed, resized, moved (sign-off ``frozen``)
+     - 196 (the patch and 4 repair buffers), 114, 0, 0
+   * - nets routed again
+     - 475 with changed pins, 2,229 with the router's rip-up around them
+   * - tile setup, hold at sign-off
+     - +41.4 ps (SS), +7.0 ps (FF), against +42.4 and +5.9 ps in 1.0
+   * - skew in the tile
+     - 25.9 ps (SS), against 24.4 ps in 1.0
 
-Three 1.0 cells were moved by a few sites in that run by the legalization
-inside the repair. The stage now keeps every 1.0 cell locked until the repair
-has ended, which has not been run again.
+The new flops are scan flops (``SDFHx1``) and join the chain link nearest to
+them, between ``u_lms_adapt.ctle_code[3]`` and
+``u_prbs_check.error_count[3]``. That tile chain grows from 868 to 876
+flops. Each flop drives the chain from ``QN``, and eight more inversions keep
+the chain's polarity.
+They take their clock from the leaf nets of the ``core_clk`` tree that clock
+their nearest 1.0 lane registers (``clknet_leaf_31_core_clk`` and
+``clknet_leaf_32_core_clk``). ``lane_regs`` has no clock gate, because its
+registers load through their enables, so the new flops are on the same
+ungated branch as every other lane register. The new flops lie just below the
+top band that holds the other lane registers. Placing them inside it moved 12
+cells by up to 15.4 um into the full band and left 732 routing violations.
+
+The ports, pins, outline and the size and pins of the abstract are those of
+release 1.0. The top keeps its 1.0 layout and takes the 1.1 tile's GDS,
+netlist and views (``make eco-top``, ``signoff/bert_top_eco.toml``). Its wires
+were routed against the 1.0 abstract, and some run over the tile on M2 to M6
+through the gaps in its obstructions. The change order therefore routes with
+keep-outs around the top's own shapes over all eight tiles
+(``scripts/flow/eco_keepout.py``, ``build/lane_tile_eco/keepout.tcl``): each
+shape of the top is grown by four minimum spacings and brought into the tile's
+frame, the area around the tile's pins and its drawn metal is left open, and
+the keep-outs are removed again before the database is written. Without them
+the first runs put new tile metal under the top's wires, and the top's
+sign-off ``routing`` check found shorts between the top's nets and the 1.1
+abstract. A keep-out over every gap of the 1.0 abstract was also tried, and
+its route did not close (367 violations at the pins). ``make eco-clearance``
+(Project checks, section "Checks of release 1.1") checks every shape that the
+change adds against the top's own shapes.
+
+The abstract's obstructions are written by growing the tile's shapes until
+neighbours merge, so a change anywhere in a region can close a gap that the
+top routes through, although no new metal comes near the top's wire. The LEF
+written from the 1.1 tile closed ten such gaps under the top's M5 and M6
+wires, and the top's sign-off ``routing`` check reported them as shorts, each
+at a place where the nearest tile metal lay as far away as in release 1.0.
+``scripts/flow/abstract_carve.py`` therefore reopens, in the written
+obstructions, the gaps of the 1.0 abstract within three spacings of each of
+the top's shapes, except over the tile's own metal, and fails
+if any drawn shape of the tile is then left outside the obstructions and pins.
+Metal that touches a pin counts as the pin, since the top's wire of that net
+lands on it. Channels cut without the 1.0 gaps as a limit left spacing and
+end-of-line faults at the pin rows. The result, ``lane_tile.carved.lef``, is
+the abstract that the top's sign-off reads and the LEF of the hand-off set. It
+differs from 1.0's in its obstructions only
+(``build/lane_tile_eco/reports/abstract.rpt``). ``make eco-abstract-fault``
+draws a box of tile metal under one of the top's M6 wires and passes only when
+the carve fails.
+
+The hand-off set of release 1.1 (``make views``) is in ``build/views_1.1``:
+the 1.1 tile's LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and an SDC
+for each mode, and the top's database, DEF, netlist, SPEF and SDCs of release
+1.0 with the GDS that holds the 1.1 tile. The figures of the sign-off runs are
+in ``runs/11_release_1_1.rst``.

@@ -84,7 +84,7 @@ ECO_HANDOFF_TILE_FILES := $(addprefix $(ECO_HANDOFF_TILE)/lane_tile.,lef gds v) 
 	$(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF_TILE)/lane_tile_$(corner).lib $(ECO_HANDOFF_TILE)/lane_tile_$(corner).spef) \
 	$(foreach mode,$(TILE_MODES),$(ECO_HANDOFF_TILE)/lane_tile.$(mode).sdc)
 
-$(ECO_HANDOFF_TILE)/lane_tile.lef: $(ECO_VIEWS)/lane_tile.lef $(ECO_REPORTS)/abstract.rpt
+$(ECO_HANDOFF_TILE)/lane_tile.lef: $(ECO_ABSTRACT) $(ECO_REPORTS)/abstract.rpt
 	@mkdir -p $(@D)
 	cp $< $@
 $(ECO_HANDOFF_TILE)/lane_tile_%.lib: $(ECO_VIEWS)/lane_tile_%.lib

@@ -12,7 +12,7 @@ gds = "build/bert_top_eco/final.gds"
 
 [[macro]]
 name = "lane_tile"
-lef = "$tile_views/lane_tile.lef"
+lef = "$tile_views/lane_tile.carved.lef"
 gds = "$tile_gds"
 lib = { slow = "$tile_views/lane_tile_ss.lib", typical = "$tile_views/lane_tile_tt.lib", fast = "$tile_views/lane_tile_ff.lib" }
 report = "build/signoff/lane_tile_eco/report.json"
