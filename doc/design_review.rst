@@ -209,7 +209,14 @@ testbenches name them, with the tile's runs marked "tile" and the top's "top".
        scan chain and on a leaf of the ``core_clk`` tree. Still open from that
        review: the reset values of ``PA`` and ``IC``, what a ``CTLE_CODE``
        write does to them, and the steps with ``ADAPT_CTRL[4]`` at 0.
-     - not yet covered: the release 1.1 bench patch is still to come
+     - tile ``test=ctle_window`` (window edges with ``PA`` and ``IC``
+       cleared, codes outside the window, ``code_min`` above ``code_max``),
+       ``test=ctle_timing`` (a write in the cycle of a step and of a word),
+       ``test=ctle_limit`` (reset in mid-adaptation, read-back); top
+       ``test=ctle_window`` and ``test=ctle_reset``; scan and clock of the
+       new flops in the sign-off ``clocks`` check and ``make eco-checks``
+       (Verification of release 1.1; Integration notes, section "Release
+       1.1")
 
 No fault was found in the DFE word boundary and the LMS signs, the 8-cycle
 adaptation loop, the record layout, the number of SRAMs and their mapping, the
