@@ -181,3 +181,13 @@ sign-off runs. Area is the standard-cell area of the level.
      - 0
      - 2,916
      - ``10_release.rst``
+   * - ``make signoff`` of 22403fd, release 1.1 tile (change order)
+     - tile
+     - sign-off, SIGNOFF OPEN (goal on rerouted nets)
+     - +41.3
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 3,101
+     - ``11_release_1_1.rst``

@@ -32,3 +32,18 @@ lane_tile,setup_slack_ns,0.042363
 lane_tile,synth_cells,17856
 lane_tile,timed_endpoints,14102
 lane_tile,wire_length_um,127132
+lane_tile_eco,bench_cycles,1781
+lane_tile_eco,bench_ui_per_cycle,32
+lane_tile_eco,cell_area_um2,3100.68
+lane_tile_eco,core_area_um2,4627.76
+lane_tile_eco,die_area_um2,4934.53
+lane_tile_eco,excepted_endpoints,0
+lane_tile_eco,exceptions,2
+lane_tile_eco,hold_slack_ns,0.006089
+lane_tile_eco,lane_throughput_gbps,34.0064
+lane_tile_eco,period_ns,0.941
+lane_tile_eco,power_mw,10.6326
+lane_tile_eco,setup_slack_ns,0.041326
+lane_tile_eco,synth_cells,18142
+lane_tile_eco,timed_endpoints,14134
+lane_tile_eco,wire_length_um,129575

@@ -1,0 +1,167 @@
+Release 1.1 change order
+========================
+
+Release 1.1 adds ``CTLE_LIMIT`` to the lane tile as an engineering change
+order on the routed 1.0 tile (Integration notes, section "Release 1.1").
+``make signoff`` ran on commit 22403fd in a fresh clone with an empty build
+folder, on a machine that ran CI at the same time. It built and signed off
+release 1.0 at both levels with every own check and hand-off simulation
+passing, as in ``08_final_signoff.rst``, then made the change order, the 1.1
+views, the carved abstract and the equivalence proof, and ran the 1.1 tile's
+sign-off. That run failed one goal (below), and make stopped there. With the
+goal's row added to ``signoff/pending`` (commit f87b32a, no other change),
+``make eco-top-signoff eco-signoff-checks eco-top-drc-seeds`` continued on the
+same build folder. It ran the 1.1 tile's sign-off again, which gave the same
+figures and SIGNOFF OPEN, and went on to the 1.1 top.
+
+Patch
+-----
+
+From the synthesized patched RTL (18,142 cells against 17,856), the change
+order takes the input cones of 12 changed and 8 new registers. 231 nets of
+the routed 1.0 netlist carry values that the cones need, and 14 more are used
+through an inverter. ``reports/patch.rpt``:
+
+::
+
+    changed registers 20
+    registers unchanged in function 0
+    nets of the routed design reused 231
+    inverters added 14
+    registers added 8
+    cone cells added 170
+    old cone cells 549
+    new nets 192
+
+Frozen figures and the tile
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - goal
+   * - cells added
+     - 198 (the patch and 6 repair buffers)
+     - at most 240
+   * - cells removed
+     - 114
+     - at most 130
+   * - cells resized, moved
+     - 0, 0
+     - 0, 0
+   * - nets rerouted
+     - 2,665
+     - at most 2,500, missed and pending
+
+Pins, pin order, outline, placement and clock tree are unchanged except for
+the 114 swept cells and the 8 new clock sinks that the ``except`` list names.
+The first runs, without keep-outs, rerouted 2,229 nets, and the goal was set
+from them. The keep-outs around the top's wires make the router move more
+neighbours of the 475 touched nets, and no further attempt was made to bring
+the count down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check of the tile
+     - release 1.0
+     - release 1.1
+   * - setup, func, SS / TT / FF
+     - +42.4 / +207.5 / +284.2 ps
+     - +41.3 / +206.9 / +282.9 ps
+   * - hold, func, SS / TT / FF
+     - +21.1 / +12.6 / +5.9 ps
+     - +21.1 / +12.6 / +6.1 ps
+   * - setup, shift, SS
+     - +5,495.4 ps
+     - +5,493.7 ps
+   * - hold, shift, FF
+     - +5.9 ps
+     - +6.1 ps
+   * - skew in the tile
+     - 24.4 ps
+     - 25.1 ps
+   * - placed cells, utilization
+     - 20,630, 67.4%
+     - 20,714, 67.6%
+   * - power, static drop
+     - 10.60 mW, 0.22%
+     - 10.63 mW, 0.22%
+
+The 1.1 tile's sign-off (second run, same figures as the first):
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   macros       the layout holds no macro
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 11 s
+    PASS  grid         7 of 7 items passed, 17 s
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  structure    6 of 6 items passed, 41 s
+    PASS  frozen       6 of 6 items passed, 53 s
+    PASS  parasitics   3 of 3 items passed, 67 s
+    PASS  electrical   13 of 13 items passed, 68 s
+    PASS  slack        30 of 30 items passed, 69 s
+    PASS  design       14 of 14 items passed, 70 s
+    PASS  corners      11 of 11 items passed, 70 s
+    PASS  crossings    2 of 2 items passed, 90 s
+    PASS  lvs          7 of 7 items passed, 124 s
+    PASS  routing      5 of 5 items passed, 232 s
+    PASS  coverage     3 of 3 items passed, 252 s
+    PASS  exceptions   3 of 3 items passed, 279 s
+    PASS  constrained  19 of 19 items passed, 279 s
+    PASS  clocks       10 of 10 items passed, 279 s
+    PASS  sdc          20 of 20 items passed, 279 s
+    PASS  equiv        5 of 5 items passed, 293 s
+    PASS  bench        15 of 15 items passed, 428 s
+    PASS  rtl          6 of 6 items passed, 447 s
+    PASS  gatesim      24 of 24 items passed, 502 s
+    PASS  drc          3 of 3 items passed, 536 s
+    PASS  mutants      2 of 2 items passed, 586 s
+    PASS  power        3 of 3 items passed, 586 s
+    PASS  ir           2 of 2 items passed, 612 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        7 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN lane_tile_eco (not signed off): 27 passed; open: goals; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The 1.1 top's sign-off, the own checks and hand-off simulations on the 1.1 layouts and the top's two further draws of the deck were still running when this record was written.
+
+
+What failed on the way
+----------------------
+
+The first runs of the stage showed five faults, each fixed before this run.
+
+* Three 1.0 cells moved by a few sites. The repair after routing legalizes
+  its buffers, and the 1.0 cells had been unlocked before it. They now stay
+  locked until the repair has ended.
+* The new flops were named with plain brackets, while the netlist reader names
+  the 1.0 registers with escaped ones. Sign-off's parasitics left the 20 nets
+  at the new flops unannotated, and its power and IR runs could not match the
+  SPEF to the layout. The names are now escaped as the reader does.
+* Fencing the new flops into the top band with the other ``lane_regs``
+  registers moved 12 cells by up to 15.4 um into a full band and left 732
+  routing violations. The new flops stay just below the band.
+* The top's sign-off reported 45 routing faults between its wires and the
+  1.1 abstract (shorts on M3 to M6 at the tiles' north edge and over the
+  tiles), and the clearance check, once its spacings were read in the GDS's
+  units, found one M3 spot of new tile metal within spacing of a top wire. The
+  change order now routes with keep-outs around the top's shapes; a first set
+  of keep-outs over every gap of the 1.0 abstract did not route (367
+  violations at the pins).
+* With the keep-outs, the written abstract still closed ten gaps that the top
+  routes through, with no tile metal nearer than in release 1.0. The carved
+  abstract reopens them. Channels cut without the 1.0 gaps as a limit left 80
+  spacing faults at the pin rows, and one cut that kept a spacing around the
+  tile's metal left one spacing fault at tile 5; the carve that followed
+  passed the top's ``routing`` check.
+
+The clearance check had first passed with its spacings four times too small
+(the GDS is in 0.25 nm units). The model, case and testbench patches, and
+what they found, are in Verification of release 1.1.

@@ -36,43 +36,52 @@ records. The hand-off set, built by `make signoff` (which ends with
 
 `doc/integration.rst` lists every view with its source and caveats.
 
-## Release 1.1 (in progress, not signed off)
+## Release 1.1
 
 Release 1.1 adds the `CTLE_LIMIT` register at lane address 0x03, a window
 (`code_min`, `code_max`) that adaptation keeps the CTLE code in
-(`doc/interface.rst`, "Adaptation" and "Registers"). It is made as an
-engineering change order on the routed 1.0 tile (`doc/integration.rst`,
-"Release 1.1"), with the RTL change as a patch in `eco/` on the frozen
-sources. Release 1.0 is unchanged, and every figure in this README is still
-release 1.0's. The state at the latest commit:
+(`doc/interface.rst`, "Adaptation" and "Registers"). It is an engineering
+change order on the routed 1.0 tile (`doc/integration.rst`, "Release 1.1"):
+the RTL, model, case and testbench changes are patches in `eco/` on the frozen
+sources, `make eco` brings the changed registers' input cones into the routed
+1.0 database with every 1.0 cell locked, routes only the touched nets around
+keep-outs that hold the top's routes clear, repairs and fills, and the top's
+1.0 layout takes the 1.1 tile's GDS, netlist and views. Release 1.0 is
+unchanged and still builds and signs off as released; its figures below stay
+those of its own records.
 
-- Done: the specification; the RTL patch (`eco/01_rtl_ctle_limit.patch`,
-  8 new flops, comparisons with the window in place of 0 and 15); the change
-  order stage (`make eco`), whose first run on the 1.0 tile added 196 cells,
-  removed 114, routed the touched nets again and ended at +30.5 ps setup in
-  the flow's SS check against +31.0 ps for release 1.0 at the same stage; the
-  design descriptions and sign-off configurations of the 1.1 tile and of the
-  top with it (`signoff/lane_tile_eco.toml`, `signoff/bert_top_eco.toml`), which
-  include the locked limits. The rules for the 1.1 tile's views
-  (`make eco-views`) and for the top's 1.0 layout with the 1.1 tile merged
-  (`make eco-top`) are written but have not been run. A first `frozen` check of the 1.1 tile (sign-off run with
-  `--only frozen`) found pins, pin order and outline unchanged, and 114 removed
-  and 3 moved 1.0 cells, and 8 new flops on the clock tree; the stage now keeps
-  the 1.0 cells locked through its repair, which has not been run again.
-- Open: the model, case and testbench patches of the change (the 1.0 bench
-  fails the patched RTL only where it expects 0x03 to read 0: tile
-  `test=regs` and `test=reset`, top `test=lanes`); the `except` list and
-  goals of the `frozen` tables; equivalence of the 1.1 netlist with the
-  patched RTL; the views of the 1.1 tile and the check that its LEF equals
-  1.0's; `signoff run` of both 1.1 configurations, the own checks on them,
-  the top's DRC with `--seed 2` and `--seed 3`, CI's function checks of the
-  patched RTL, and the release 1.1 record. The sign-off `rtl` check of the
-  1.0 tile leaves 87 of 10,504 compare points (25 in `u_lms_adapt.count`,
-  62 in `u_prbs_check`) on 20,000 random cycles. `make tile-equiv-routed`
-  proves the routed 1.0 netlist equal to the RTL with every register point
-  compared, those 87 included (`doc/checks.rst`, "Equivalence of the routed
-  tile"); it was run on the 1.0 layout, and is not yet part of
-  `make signoff` or CI.
+State at the latest commit: one `make signoff` of commit 22403fd from an empty
+build folder (`runs/11_release_1_1.rst`) passed release 1.0 at both levels with
+every own check, as before, and made the change order. The 1.1 tile's sign-off
+run passed every check but one goal: the change order rerouted 2,665 nets
+against a goal of 2,500, which was set from the first runs before the
+keep-outs around the top's wires were added, so `lane_tile_eco` is SIGNOFF
+OPEN and that goal stands in `signoff/pending` (one attempt made). The run
+then stopped, as make stops on a failed step; the rest of it (the 1.1 top's
+sign-off, the own checks and hand-off simulations on the 1.1 layouts, the
+top's deck with `--seed 2` and `--seed 3`, the views) was started again on the
+same build folder at commit f87b32a, which adds only the pending row, and its
+results are in `runs/11_release_1_1.rst` as far as they go. Release 1.1 is not
+signed off.
+
+| item | release 1.1 | source |
+|---|---|---|
+| patch | 12 changed and 8 new registers; 170 cone cells, 14 inverters and 8 flops on 231 nets of the 1.0 netlist | `reports/patch.rpt` of `make eco` |
+| frozen against 1.0 | pins, pin order, outline unchanged; 198 cells added, 114 removed, 0 resized, 0 moved; 2,665 nets rerouted (goal 2,500, open) | sign-off `frozen`, `goals` on lane_tile_eco |
+| tile timing | setup +41.3 ps (SS, func), hold +6.1 ps (FF), against +42.4 and +5.9 ps in 1.0; every mode at SS, TT and FF met | sign-off `slack` on lane_tile_eco |
+| tile clock | skew 25.1 ps (1.0: 24.4 ps); the 8 new flops on two leaf nets of `core_clk`, inserted into one of the four scan chains (868 flops each in 1.0) | sign-off `clocks`, log of `make eco` |
+| tile IR, power | 0.22% (1.54 mV) at 10.63 mW, as in 1.0 | sign-off `ir`, `power` |
+| tile DRC, LVS, equivalence | pass; the 1.1 netlist proved equal to the patched RTL with all 163 points compared | sign-off `drc`, `lvs`, `equiv`, `rtl`; `make eco-equiv` |
+| function | tile 12 runs, top 10 runs pass; mutants 29 of 30 at each level, 20 of 20 in control logic; every new run fails on the 1.0 RTL | sign-off `bench`, `mutants`; `doc/verification.rst` |
+| clearance from the top | no added shape within spacing of a top shape; the top's `routing` check passed against the carved abstract (6 of 6 items) | `make eco-clearance`; `signoff run --only routing` on bert_top_eco with the same layouts, before the clean run |
+
+The hand-off set of release 1.1 (`make views`, `build/views_1.1`): the 1.1
+tile's LEF (`lane_tile.carved.lef`, whose size and pins equal 1.0's and whose
+obstructions differ, so it does not equal 1.0's LEF byte for byte), Liberty at
+SS, TT and FF, GDS, routed netlist, SPEF and an SDC for each mode; the top's
+1.0 database, DEF, netlist, SPEF and SDCs with the GDS that holds the 1.1
+tile. Tests, coverage and mutants of the change are in
+`doc/verification.rst`.
 
 ## Targets and results
 
@@ -108,13 +117,22 @@ that rest on it are estimates.
 
 ## Status
 
-Both levels are signed off: one `make signoff` of commit 5f79cc9 from an
-empty build folder gave SIGNOFF PASS for `lane_tile` and for `bert_top`
-(including the tile's level), and every one of the project's own checks
-passed. `signoff run --release` (`make release`) gave SIGNOFF PASS at both levels on
-the same layouts. No item is pending, so
-there is no `signoff/pending`. The RTL is frozen (`doc/spec.rst`, "Tile
-outline").
+Release 1.0 is signed off at both levels: one `make signoff` of commit 5f79cc9
+from an empty build folder gave SIGNOFF PASS for `lane_tile` and for
+`bert_top` (including the tile's level), every one of the project's own checks
+passed, and `signoff run --release` (`make release`) passed at both levels on
+the same layouts. The `make signoff` of commit 22403fd repeated both 1.0
+verdicts and checks. The RTL and testbenches of release 1.0 are frozen
+(`doc/spec.rst`, "Tile outline").
+
+Release 1.1 is not signed off. `signoff/pending` holds one row, the 1.1 tile's
+goal on rerouted nets (above). The sign-off `rtl` check leaves 87 of the
+tile's compare points (25 in `u_lms_adapt.count`, 62 in `u_prbs_check`) to
+random cycles; `make tile-equiv-routed` proves the routed 1.0 netlist equal to
+its RTL with all of them compared (`doc/checks.rst`, "Equivalence of the
+routed tile"), and `make eco-equiv`, part of `make signoff`, does the same for
+the 1.1 netlist. `make tile-equiv-routed` was run on the 1.0 layout and is not
+part of `make signoff`.
 
 What is still open or rests on an estimate:
 
@@ -123,8 +141,18 @@ What is still open or rests on an estimate:
   near them are estimates, and the top's GDS holds the SRAMs as empty cells.
 - The DRC deck ran on a sample of windows at each level (36 of the tile's 54,
   162 of the top's 810), and markers of the rules that stock blocks also break
-  are not judged. The tile was also checked with two other draws of windows
-  (`--seed 2` and `--seed 3`), which passed.
+  are not judged. The 1.0 tile was also checked with two other draws of windows
+  (`--seed 2` and `--seed 3`), which passed; the top's two further draws on the
+  1.1 layout belong to the part of the 1.1 run that was started again.
+- Release 1.1: the specification does not give the reset values of `PA` and
+  `IC`, what a `CTLE_CODE` write does to them, or the steps with
+  `ADAPT_CTRL[4]` at 0; the model's reading of the first two is tested, the
+  third is not. The top's testbench cannot time a register write to a core
+  cycle, so a window write into a running stream and a `CTLE_CODE` write in
+  the cycle of a step are tested at the tile only. The new flops lie just
+  below the top band of the other lane registers, and the 1.1 abstract is a
+  carved copy of the written one (`doc/integration.rst`, "Release 1.1").
+  Further mutant draws left survivors in 1.0 logic (`doc/verification.rst`).
 - The top's setup margin fell from +119.6 to +108.9 ps when the tile's views
   were made to agree with its layout, which moved the tiles' clock about 9 ps
   later; the worst paths are the tiles' scan outputs into the top's lockup
@@ -152,12 +180,17 @@ sign-off. `build/` is created by the flow and is never committed.
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | model tests, counter proofs, settling sweeps, sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, both flows through global placement with their checks, equivalence of the placed tile with the RTL, and `signoff run --early` on both levels |
+| `make ci` | model tests of both releases, counter proofs, settling sweeps, sign-off's function checks (lock, design, bench, coverage, mutants) at both levels of both releases, both flows through global placement with their checks, equivalence of the placed tile with the RTL, and `signoff run --early` on both levels |
 | `make tile`, `make tile-views` | the tile from RTL to GDS, and its LEF and Liberty (SS, TT, FF) |
 | `make top` | the top from RTL to GDS, with the tile's views and layout |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on each level, the project's own checks, the hand-off simulations and the views |
-| `make views` | the hand-off views of both levels under `build/views` |
-| `make release` | `signoff run --release` on both levels |
+| `make signoff` | release 1.0 from a clean checkout to GDS, `signoff run --record` on each level, the project's own checks and hand-off simulations; then the release 1.1 change order, its views and equivalence proof, `signoff run --record` on both 1.1 configurations, the own checks and hand-off simulations on the 1.1 layouts, the top's deck with two more draws, and the views of both releases |
+| `make views` | the hand-off views of release 1.0 under `build/views` and of release 1.1 under `build/views_1.1` |
+| `make release` | `signoff run --release` on the four configurations |
+| `make eco-src`, `make eco` | the patched sources under `build/eco/src`, and the 1.1 tile from the routed 1.0 tile |
+| `make eco-views`, `make eco-top`, `make eco-equiv` | the 1.1 tile's views and carved abstract, the 1.0 top with the 1.1 tile merged, and the proof of the 1.1 netlist against the patched RTL |
+| `make eco-checks`, `make eco-handoff-sims` | the own checks (with the clearance of the change from the top's routes) and hand-off simulations on the 1.1 layouts |
+| `make model-test-eco` | the patched model's tests, and its cases generated again |
+| `make tile-equiv-routed`, `make tile-equiv-fault` | the routed 1.0 tile netlist proved equal to its RTL, and the same with one inverted counter bit, which must fail |
 | `make checks` | the project's own checks (`doc/checks.rst`) |
 | `make handoff-sims` | memory BIST and scan on the routed netlists |
 | `make formal`, `make formal-faults` | the counter proofs, and the same on planted faults, which must fail |
@@ -165,7 +198,7 @@ sign-off. `build/` is created by the flow and is never committed.
 | `make ir-images` | the committed drop maps, on one scale |
 | `make cases`, `make model-test` | regenerate `tests/cases/` from the model, and test the model |
 
-CI (`bash .ci/run`) took 10.5 minutes on commit 5f79cc9, from a clean clone
+CI (`bash .ci/run`) took 13.6 minutes on commit 22403fd, from a clean clone
 with an empty HOME, on a machine that ran `make signoff` at the same time.
 
 ## Layout of the repository
@@ -174,6 +207,7 @@ with an empty HOME, on a machine that ran `make signoff` at the same time.
 |---|---|
 | `rtl/` | SystemVerilog of the tile (`rtl/lane`), the top (`rtl/top`) and the wrappers of clock gates, synchronizers and clock muxes (`rtl/lib`) |
 | `tb/` | testbenches of both levels, the SRAM model with fault injection, the settling synchronizer model, the counter proofs (`tb/formal`) and the benches of the own checks |
+| `eco/` | the release 1.1 change as patches on the frozen RTL, model, cases and testbenches, and the registers whose cones it changes |
 | `model/`, `tests/cases/` | the word-level reference model and the cases it generates, and the planted faults of the counter proofs |
 | `constraints/` | SDC of each level by mode (`func`, `bist`, `shift`) and the flow's own |
 | `flow/`, `scripts/flow/` | the stage scripts and settings of each level, and their Python helpers |
