@@ -130,7 +130,82 @@ The 1.1 tile's sign-off (second run, same figures as the first):
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN lane_tile_eco (not signed off): 27 passed; open: goals; not applicable: macros, antenna, rebuilt, levels, faults, record
 
-The 1.1 top's sign-off, the own checks and hand-off simulations on the 1.1 layouts and the top's two further draws of the deck were still running when this record was written.
+The top with the 1.1 tile
+-------------------------
+
+The top's own layout is release 1.0's: ``frozen`` compares 26 items, every
+layer from M1 to M9 among them, and finds no change, and its goals of no
+added, removed, resized or moved cell and no rerouted net are met. Its
+``routing`` check passes against the carved abstract. Every check passes
+except ``levels``, which is open because the tile's own run is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check of the top
+     - release 1.0
+     - release 1.1
+   * - setup, func and bist, SS / TT / FF
+     - +108.9 / +215.6 / +276.6 ps
+     - +104.4 / +213.0 / +274.8 ps
+   * - hold, every mode, SS / TT / FF
+     - +24.6 / +13.8 / +8.6 ps
+     - +24.6 / +13.8 / +8.6 ps
+   * - setup, shift, SS
+     - +4,596.4 ps
+     - +4,596.4 ps
+   * - power, static drop
+     - 116.9 mW, 1.30%
+     - 117.2 mW, 1.30%
+
+The worst setup path at the top is, as in release 1.0, a tile's scan output
+into a lockup latch of the top (which in release 1.0 had 425 ps of time borrowing left). In
+release 1.1 it is ``scan_out[1]`` of lane 0 into ``scan_lockup_0`` (+104.4 ps)
+instead of ``scan_out[3]`` of lane 3 into ``scan_lockup_7`` (+108.9 ps): the
+new views give the chain ends near the change a few picoseconds later.
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  frozen       26 of 26 items passed, 102 s
+    PASS  design       14 of 14 items passed, 102 s
+    PASS  equiv        6 of 6 items passed, 147 s
+    PASS  parasitics   3 of 3 items passed, 182 s
+    PASS  electrical   19 of 19 items passed, 189 s
+    PASS  slack        63 of 63 items passed, 190 s
+    PASS  crossings    12 of 12 items passed, 194 s
+    PASS  corners      14 of 14 items passed, 194 s
+    PASS  grid         7 of 7 items passed, 196 s
+    PASS  rtl          6 of 6 items passed, 212 s
+    PASS  lvs          7 of 7 items passed, 337 s
+    PASS  routing      6 of 6 items passed, 609 s
+    PASS  clocks       21 of 21 items passed, 715 s
+    PASS  constrained  26 of 26 items passed, 715 s
+    PASS  exceptions   3 of 3 items passed, 715 s
+    PASS  bench        15 of 15 items passed, 718 s
+    PASS  power        5 of 5 items passed, 719 s
+    PASS  sdc          31 of 31 items passed, 722 s
+    PASS  macros       11 of 11 items passed, 723 s
+    PASS  coverage     3 of 3 items passed, 803 s
+    PASS  ir           2 of 2 items passed, 917 s
+    PASS  gatesim      20 of 20 items passed, 925 s
+    PASS  drc          3 of 3 items passed, 1717 s
+            note: the deck ran on 162 of the die's 810 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 1919 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN bert_top_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+The own checks and hand-off simulations on the 1.1 layouts, the top's two
+further draws of the deck and the views were still running when this record
+was written.
 
 
 What failed on the way

@@ -17,6 +17,24 @@ bert_top,synth_cells,13395
 bert_top,throughput_gbps,272.051
 bert_top,timed_endpoints,31163
 bert_top,wire_length_um,249586
+bert_top_eco,bench_cycles,8820
+bert_top_eco,bench_ui_per_cycle,256
+bert_top_eco,bench_window_end_ns,5954.9
+bert_top_eco,bench_window_start_ns,5709.9
+bert_top_eco,cell_area_um2,2915.5
+bert_top_eco,core_area_um2,76460.8
+bert_top_eco,die_area_um2,77998.8
+bert_top_eco,excepted_endpoints,372
+bert_top_eco,exceptions,14
+bert_top_eco,hold_slack_ns,0.008626
+bert_top_eco,max_delays_ns,0.941
+bert_top_eco,period_ns,0.941
+bert_top_eco,power_mw,117.215
+bert_top_eco,setup_slack_ns,0.104356
+bert_top_eco,synth_cells,13395
+bert_top_eco,throughput_gbps,272.051
+bert_top_eco,timed_endpoints,31163
+bert_top_eco,wire_length_um,249586
 lane_tile,bench_cycles,1781
 lane_tile,bench_ui_per_cycle,32
 lane_tile,cell_area_um2,3091.53

@@ -60,9 +60,10 @@ OPEN and that goal stands in `signoff/pending` (one attempt made). The run
 then stopped, as make stops on a failed step; the rest of it (the 1.1 top's
 sign-off, the own checks and hand-off simulations on the 1.1 layouts, the
 top's deck with `--seed 2` and `--seed 3`, the views) was started again on the
-same build folder at commit f87b32a, which adds only the pending row, and its
-results are in `runs/11_release_1_1.rst` as far as they go. Release 1.1 is not
-signed off.
+same build folder at commit f87b32a, which adds only the pending row. The 1.1
+top's sign-off then passed every check but `levels`, which is open with the
+tile (SIGNOFF OPEN). The remaining steps' results are in
+`runs/11_release_1_1.rst` as far as they go. Release 1.1 is not signed off.
 
 | item | release 1.1 | source |
 |---|---|---|
@@ -73,6 +74,7 @@ signed off.
 | tile IR, power | 0.22% (1.54 mV) at 10.63 mW, as in 1.0 | sign-off `ir`, `power` |
 | tile DRC, LVS, equivalence | pass; the 1.1 netlist proved equal to the patched RTL with all 163 points compared | sign-off `drc`, `lvs`, `equiv`, `rtl`; `make eco-equiv` |
 | function | tile 12 runs, top 10 runs pass; mutants 29 of 30 at each level, 20 of 20 in control logic; every new run fails on the 1.0 RTL | sign-off `bench`, `mutants`; `doc/verification.rst` |
+| top with the 1.1 tile | its own layout unchanged (26 frozen items, no cell or net changed); setup +104.4 ps (1.0: +108.9, a tile scan output into a lockup latch), hold +8.6 ps; every check passes, `levels` open with the tile | sign-off of bert_top_eco |
 | clearance from the top | no added shape within spacing of a top shape; the top's `routing` check passed against the carved abstract (6 of 6 items) | `make eco-clearance`; `signoff run --only routing` on bert_top_eco with the same layouts, before the clean run |
 
 The hand-off set of release 1.1 (`make views`, `build/views_1.1`): the 1.1
