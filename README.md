@@ -75,6 +75,7 @@ tile (SIGNOFF OPEN). The remaining steps' results are in
 | tile DRC, LVS, equivalence | pass; the 1.1 netlist proved equal to the patched RTL with all 163 points compared | sign-off `drc`, `lvs`, `equiv`, `rtl`; `make eco-equiv` |
 | function | tile 12 runs, top 10 runs pass; mutants 29 of 30 at each level, 20 of 20 in control logic; every new run fails on the 1.0 RTL | sign-off `bench`, `mutants`; `doc/verification.rst` |
 | top with the 1.1 tile | its own layout unchanged (26 frozen items, no cell or net changed); setup +104.4 ps (1.0: +108.9, a tile scan output into a lockup latch), hold +8.6 ps; every check passes, `levels` open with the tile | sign-off of bert_top_eco |
+| own checks on 1.1 | all pass: flat setup +38.1 ps and hold +6.1 ps (1.0: +39.0, +5.9), boundary +101.2 / +22.6 ps, skew 25.2 ps in a tile and 36.7 ps tile to top, tile model within +1.54 ps, scan chains up to 876 (tile) and 2,115 (top), reset state, combined drop 1.42% in the tiles and 1.63% at SRAM 1 | `make eco-checks` |
 | clearance from the top | no added shape within spacing of a top shape; the top's `routing` check passed against the carved abstract (6 of 6 items) | `make eco-clearance`; `signoff run --only routing` on bert_top_eco with the same layouts, before the clean run |
 
 The hand-off set of release 1.1 (`make views`, `build/views_1.1`): the 1.1
