@@ -246,8 +246,18 @@ The flat figures move by a few picoseconds where the new views and the
 rerouted nets touch the tiles' scan ends and the read-data outputs, and stay
 inside every target.
 
-The hand-off simulations on the 1.1 layouts, the top's two further draws of
-the deck and the views were still running when this record was written.
+Hand-off simulations, deck and views
+------------------------------------
+
+``make eco-handoff-sims`` passed on the 1.1 routed netlists: the memory BIST
+through the top, and scan length and one stuck flop in each chain at both
+levels (4 tile chains, 16 top chains, every forced flop found at its
+position). The views of both releases were written (``build/views`` and
+``build/views_1.1``, each with its manifest).
+
+The top's deck ran on the 1.1 layout with two further draws of windows, each
+in its own folder. ``--seed 2`` passed (3 of 3 items, 162 of 810 windows).
+``--seed 3`` was still running when this record was written.
 
 
 What failed on the way

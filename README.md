@@ -62,8 +62,9 @@ sign-off, the own checks and hand-off simulations on the 1.1 layouts, the
 top's deck with `--seed 2` and `--seed 3`, the views) was started again on the
 same build folder at commit f87b32a, which adds only the pending row. The 1.1
 top's sign-off then passed every check but `levels`, which is open with the
-tile (SIGNOFF OPEN). The remaining steps' results are in
-`runs/11_release_1_1.rst` as far as they go. Release 1.1 is not signed off.
+tile (SIGNOFF OPEN). The own checks and hand-off simulations on the 1.1
+layouts passed, and the views of both releases were written
+(`runs/11_release_1_1.rst`). Release 1.1 is not signed off.
 
 | item | release 1.1 | source |
 |---|---|---|
@@ -145,8 +146,8 @@ What is still open or rests on an estimate:
 - The DRC deck ran on a sample of windows at each level (36 of the tile's 54,
   162 of the top's 810), and markers of the rules that stock blocks also break
   are not judged. The 1.0 tile was also checked with two other draws of windows
-  (`--seed 2` and `--seed 3`), which passed; the top's two further draws on the
-  1.1 layout belong to the part of the 1.1 run that was started again.
+  (`--seed 2` and `--seed 3`), which passed. On the 1.1 layout the top's deck
+  passed with `--seed 2`; `--seed 3` was still running at the latest commit.
 - Release 1.1: the specification does not give the reset values of `PA` and
   `IC`, what a `CTLE_CODE` write does to them, or the steps with
   `ADAPT_CTRL[4]` at 0; the model's reading of the first two is tested, the
