@@ -257,7 +257,7 @@ position). The views of both releases were written (``build/views`` and
 
 The top's deck ran on the 1.1 layout with two further draws of windows, each
 in its own folder. ``--seed 2`` passed (3 of 3 items, 162 of 810 windows).
-``--seed 3`` was still running when this record was written.
+``--seed 3`` passed too. The restarted make ended without error.
 
 
 What failed on the way

@@ -147,7 +147,7 @@ What is still open or rests on an estimate:
   162 of the top's 810), and markers of the rules that stock blocks also break
   are not judged. The 1.0 tile was also checked with two other draws of windows
   (`--seed 2` and `--seed 3`), which passed. On the 1.1 layout the top's deck
-  passed with `--seed 2`; `--seed 3` was still running at the latest commit.
+  passed with `--seed 2` and with `--seed 3`.
 - Release 1.1: the specification does not give the reset values of `PA` and
   `IC`, what a `CTLE_CODE` write does to them, or the steps with
   `ADAPT_CTRL[4]` at 0; the model's reading of the first two is tested, the
