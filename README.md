@@ -77,11 +77,12 @@ layouts passed, and the views of both releases were written
 | function | tile 12 runs, top 10 runs pass; mutants 29 of 30 at each level, 20 of 20 in control logic; every new run fails on the 1.0 RTL | sign-off `bench`, `mutants`; `doc/verification.rst` |
 | top with the 1.1 tile | its own layout unchanged (26 frozen items, no cell or net changed); setup +104.4 ps (1.0: +108.9, a tile scan output into a lockup latch), hold +8.6 ps; every check passes, `levels` open with the tile | sign-off of bert_top_eco |
 | own checks on 1.1 | all pass: flat setup +38.1 ps and hold +6.1 ps (1.0: +39.0, +5.9), boundary +101.2 / +22.6 ps, skew 25.2 ps in a tile and 36.7 ps tile to top, tile model within +1.54 ps, scan chains up to 876 (tile) and 2,115 (top), reset state, combined drop 1.42% in the tiles and 1.63% at SRAM 1 | `make eco-checks` |
-| clearance from the top | no added shape within spacing of a top shape; the top's `routing` check passed against the carved abstract (6 of 6 items) | `make eco-clearance`; `signoff run --only routing` on bert_top_eco with the same layouts, before the clean run |
+| clearance from the top | no added shape within spacing of a top shape; the top's `routing` check passed against the carved abstract (6 of 6 items) | `make eco-clearance`, sign-off `routing` on bert_top_eco |
 
 The hand-off set of release 1.1 (`make views`, `build/views_1.1`): the 1.1
-tile's LEF (`lane_tile.carved.lef`, whose size and pins equal 1.0's and whose
-obstructions differ, so it does not equal 1.0's LEF byte for byte), Liberty at
+tile's LEF (`lane_tile.lef`, the carved abstract, whose size and pins equal
+1.0's and whose obstructions differ, so it does not equal 1.0's LEF byte for
+byte), Liberty at
 SS, TT and FF, GDS, routed netlist, SPEF and an SDC for each mode; the top's
 1.0 database, DEF, netlist, SPEF and SDCs with the GDS that holds the 1.1
 tile. Tests, coverage and mutants of the change are in
