@@ -84,6 +84,10 @@ tile-equiv-fault: | $(TILE_EQUIV_ROUTED_AFTER)
 
 .PHONY: tile-equiv-fault
 
+# make signoff proves the routed 1.0 netlist in full, the compare points that the sign-off rtl
+# check leaves to random cycles included, and sees both proofs find the planted fault
+SIGNOFF_TARGETS += tile-equiv-routed tile-equiv-fault
+
 # the tile of release 1.1 against the patched RTL; the change's own synthesis is no hint
 # for the routed netlist, which keeps the 1.0 logic around the patch, so none is given
 ECO_EQUIV_NETLIST ?= build/lane_tile_eco/final.v
