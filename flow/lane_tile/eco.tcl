@@ -22,6 +22,10 @@ source $::env(ECO_KEEPOUT)
 puts "eco: [llength $::eco_keepouts] routing keep-outs"
 
 set start_cells [lmap inst [$block getInsts] { $inst getName }]
+
+# the start design's wires, which the nets that the change leaves alone get back after the route
+source tools/layout/eco_restore.tcl
+set start_wires [eco_restore::snapshot $block]
 global_route -start_incremental
 
 # edits from the patch of the netlist
@@ -256,6 +260,8 @@ puts "eco: $rerouted nets routed anew"
 global_route -end_incremental
 lassign [split [setting signal_layers] -] bottom top
 detailed_route -output_drc $reports/eco.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+set restored [eco_restore::run $block $start_wires $::eco_touched_nets $reports/eco.restore.rpt [setting eco_restore_rounds]]
+puts "eco: $restored untouched nets have their start wires back"
 
 # setup and hold on extracted wires; cells of the start design keep their size
 set held {}
@@ -266,6 +272,8 @@ foreach name $start_cells {
     lappend held $inst
 }
 repair_on_routed_wires [setting eco_setup_margin] [setting eco_hold_margin] $platform_dir/rcx_patterns.rules
+set restored [eco_restore::run $block $start_wires $::eco_touched_nets $reports/eco.restore.rpt [setting eco_restore_rounds]]
+puts "eco: after the repair, $restored untouched nets have their start wires back"
 foreach inst $held { $inst setDoNotTouch 0 }
 foreach inst $kept { $inst setPlacementStatus PLACED }
 foreach keepout $::eco_keepouts { odb::dbObstruction_destroy $keepout }
