@@ -53,14 +53,16 @@ Frozen figures and the tile
      - 0, 0
    * - nets rerouted
      - 2,665
-     - at most 2,500, missed and pending
+     - at most 2,500, missed in this run
 
 Pins, pin order, outline, placement and clock tree are unchanged except for
 the 114 swept cells and the 8 new clock sinks that the ``except`` list names.
 The first runs, without keep-outs, rerouted 2,229 nets, and the goal was set
 from them. The keep-outs around the top's wires make the router move more
-neighbours of the 475 touched nets, and no further attempt was made to bring
-the count down.
+neighbours of the 475 touched nets. Of four further attempts to bring the
+count down after this run, the fourth, a pass that puts back the 1.0 wires of
+untouched nets that the router moved, met the goal and is now part of the
+change order (section "Rerouted nets" below, and ``12_release_1_1_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +261,87 @@ The top's deck ran on the 1.1 layout with two further draws of windows, each
 in its own folder. ``--seed 2`` passed (3 of 3 items, 162 of 810 windows).
 ``--seed 3`` passed too. The restarted make ended without error.
 
+
+Rerouted nets
+-------------
+
+After this run the goal on rerouted nets had four further attempts, each made
+as a scratch run of ``make eco`` on the build folder of this run, with the
+flow of commit 7231121 and the one change named. The first three are not part
+of the flow; the fourth is.
+
+Where the count comes from. The global route of the 475 touched nets leaves
+an overflow of 229 tracks on 73 gcell edges, and its tightest area,
+(34.2, 75.2) to (36.5, 77.5) um, holds 174% of what detailed routing can fill.
+The 192 new cells stand between y = 63 and 76 um, most of them at x = 24 to
+36 um, just below the band of the lane registers. The detailed route closes
+only by moving the wires of untouched nets: a comparison of the nets of the
+1.0 and 1.1 DEFs, written for this study and not part of the flow, finds the
+wiring of about 2,070 untouched nets changed, nearly all of them in the rows
+between y = 56 and 84 um. The global route itself changes no untouched net's
+guides; the neighbours are moved by the detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - reason
+     - result
+   * - 1, the change order as built: keep-outs 4 spacings around the top's
+       shapes, every other wire free to move
+     - the top's routing check and the clearance check need the change to
+       keep off the top's wires
+     - route closed; 2,665 nets rerouted (sign-off ``frozen`` of this run)
+   * - 2, keep-outs 2 spacings around the top's shapes
+       (``eco_keepout.py --margin 2``)
+     - the keep-out and the router's own spacing still keep new metal 3
+       spacings from the top's wires, the channel that the carved abstract
+       opens, and free 36% of the M3 and 15% of the M6 keep-out area
+     - global route unchanged (229 tracks on 73 edges), route closed; 2,707
+       nets rerouted (sign-off ``--only frozen`` on that layout)
+   * - 3, every untouched net held: its wire taken off and kept, its shapes
+       standing as fixed special wiring while the touched nets route, then
+       given back (the round trip wrote a DEF equal byte for byte to the
+       start's on the 1.0 tile)
+     - the router moves wires that are merely loaded, whatever their type;
+       special wiring it does not move
+     - the router found no way into 12 pins of new cells until the 982 held
+       nets within 0.15 um of their pins on M1 to M3 were let go. Rounds
+       that let go of the held nets near each round's violations (759, 189
+       and 38 nets) left 153 violations, and the routing of the repair with
+       every net free left 51; a second run that also let go of 1,647 nets in
+       and around the 100 overfull gcell edges before routing left 80 after
+       four rounds and was stopped. The route did not close.
+   * - 4, the touched nets' old wires kept, for the router to go on from
+     - 289 of the touched nets existed in 1.0, and a net that only lost or
+       gained a few pins keeps most of its wire
+     - with every such wire kept the route left 12 violations and the stage's
+       setup slack fell to +17.9 ps (1,690 nets would have changed, by the
+       comparison above); with only the 52 nets that merely gained pins kept,
+       27 violations were left after two calls and the run was stopped. The
+       route did not close.
+
+   * - 5, the route as in attempt 1, then a restore pass: every untouched
+       net that the route moved gets its 1.0 wire back, and the nets that
+       the router's check names in a violation take their routed wire
+       again, one net per violation, round by round until the route is
+       clean; the same after the repair, whose routing moves wires too
+       (``tools/layout/eco_restore.tcl``)
+     - many moves of the router serve only its early iterations, and a net
+       whose 1.0 wire conflicts with nothing new need not move
+     - at 6 threads: 1,939 untouched nets moved, 206 went back after the
+       route and 130 after the repair, the route stayed clean, and sign-off
+       ``--only frozen`` counted 2,338 rerouted nets (one pass without the
+       second restore: 2,468). Goal met; the change order now runs the pass,
+       and the figures of the flow at 8 threads are in
+       ``12_release_1_1_signoff.rst``.
+
+Probes judged at the global route, not routed further: one or two sites of
+padding beside each new cell raised the tightest area to 215% and 209% (the
+area is too full for the cells to spread); an incremental global placement
+of the new cells, routability-driven or at a density of 0.6, raised the
+overflow to 352 and 372 tracks; steering the touched nets to M4 to M6 raised
+it to 651.
 
 What failed on the way
 ----------------------
