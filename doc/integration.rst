@@ -314,8 +314,16 @@ not already hold. The registers whose cones are taken are listed in
 ``eco/registers``, and a register missing there makes ``make eco-equiv`` fail.
 The old cones' cells that lose every load are removed, every 1.0 cell stays
 locked in place through placement and repair, and only the nets whose pins
-changed are routed again. The tile's last stage then fills the rows and writes
-the database, netlist, DEF and GDS.
+changed are routed again. The router moves wires that are already in the
+design to make way for them, so a restore pass follows the route and again the
+repair (``tools/layout/eco_restore.tcl``): every net that the change leaves
+alone and whose wire moved gets its 1.0 wire back, the router's own
+design-rule check then names the violations, one such net in each violation
+takes its routed wire again, round by round until the route is clean, and a
+second pass tries the nets that went back once more. A pass that does not end
+clean keeps every routed wire, and a violation left after it fails the stage.
+The tile's last stage then fills the rows and writes the database, netlist,
+DEF and GDS.
 
 .. list-table::
    :header-rows: 1
@@ -330,13 +338,14 @@ the database, netlist, DEF and GDS.
      - 170 cone cells, 14 inverters and 8 flops, on 231 nets of the 1.0
        netlist
    * - cells added, removed, resized, moved (sign-off ``frozen``)
-     - 196 (the patch and 4 repair buffers), 114, 0, 0
-   * - nets routed again
-     - 475 with changed pins, 2,229 with the router's rip-up around them
+     - 198 (the patch and 6 repair buffers), 114, 0, 0
+   * - nets routed again (sign-off ``frozen``)
+     - 2,338: the 475 nets with changed pins and the nets around them whose
+       routed wire the restore pass could not take back
    * - tile setup, hold at sign-off
-     - +41.4 ps (SS), +7.0 ps (FF), against +42.4 and +5.9 ps in 1.0
+     - +41.1 ps (SS), +6.1 ps (FF), against +42.4 and +5.9 ps in 1.0
    * - skew in the tile
-     - 25.9 ps (SS), against 24.4 ps in 1.0
+     - 25.2 ps (SS), against 24.4 ps in 1.0
 
 The new flops are scan flops (``SDFHx1``) and join the chain link nearest to
 them, between ``u_lms_adapt.ctle_code[3]`` and
@@ -391,4 +400,5 @@ The hand-off set of release 1.1 (``make views``) is in ``build/views_1.1``:
 the 1.1 tile's LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and an SDC
 for each mode, and the top's database, DEF, netlist, SPEF and SDCs of release
 1.0 with the GDS that holds the 1.1 tile. The figures of the sign-off runs are
-in ``runs/11_release_1_1.rst``.
+in ``runs/12_release_1_1_signoff.rst``, from the ``make signoff`` of commit
+eadce4b; ``runs/11_release_1_1.rst`` records the runs that led there.
