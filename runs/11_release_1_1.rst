@@ -153,7 +153,9 @@ except ``levels``, which is open because the tile's own run is.
    * - hold, every mode, SS / TT / FF
      - +24.6 / +13.8 / +8.6 ps
      - +24.6 / +13.8 / +8.6 ps
-   * - setup, shift, SS
+   * - setup, shift, SS, register paths clocked by ``scan_clk`` (the
+       mode's worst, +929.7 ps in both, is the input ``apb_rst_n`` under
+       ``set_max_delay``)
      - +4,596.4 ps
      - +4,596.4 ps
    * - power, static drop

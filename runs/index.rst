@@ -191,3 +191,63 @@ sign-off runs. Area is the standard-cell area of the level.
      - 0
      - 3,101
      - ``11_release_1_1.rst``
+   * - ``make signoff`` of eadce4b, empty build folder, release 1.0 tile
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +42.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 3,092
+     - ``12_release_1_1_signoff.rst``
+   * - ``make signoff`` of eadce4b, empty build folder, release 1.0 top
+     - top
+     - sign-off, SIGNOFF PASS
+     - +108.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 2,916
+     - ``12_release_1_1_signoff.rst``
+   * - ``make signoff`` of eadce4b, release 1.1 tile (change order with the restore pass)
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +41.1
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 3,101
+     - ``12_release_1_1_signoff.rst``
+   * - ``make signoff`` of eadce4b, release 1.0 top with the 1.1 tile
+     - top
+     - sign-off, SIGNOFF PASS
+     - +104.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 2,916
+     - ``12_release_1_1_signoff.rst``
+   * - ``signoff run --release`` on the 1.1 layouts of eadce4b
+     - tile
+     - release bars, SIGNOFF PASS
+     - +41.1
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 3,101
+     - ``12_release_1_1_signoff.rst``
+   * - ``signoff run --release`` on the 1.1 layouts of eadce4b
+     - top
+     - release bars, SIGNOFF PASS
+     - +104.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 2,916
+     - ``12_release_1_1_signoff.rst``

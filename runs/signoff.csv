@@ -30,7 +30,7 @@ bert_top_eco,hold_slack_ns,0.008626
 bert_top_eco,max_delays_ns,0.941
 bert_top_eco,period_ns,0.941
 bert_top_eco,power_mw,117.215
-bert_top_eco,setup_slack_ns,0.104356
+bert_top_eco,setup_slack_ns,0.104529
 bert_top_eco,synth_cells,13395
 bert_top_eco,throughput_gbps,272.051
 bert_top_eco,timed_endpoints,31163
@@ -57,11 +57,11 @@ lane_tile_eco,core_area_um2,4627.76
 lane_tile_eco,die_area_um2,4934.53
 lane_tile_eco,excepted_endpoints,0
 lane_tile_eco,exceptions,2
-lane_tile_eco,hold_slack_ns,0.006089
+lane_tile_eco,hold_slack_ns,0.006149
 lane_tile_eco,lane_throughput_gbps,34.0064
 lane_tile_eco,period_ns,0.941
 lane_tile_eco,power_mw,10.6326
-lane_tile_eco,setup_slack_ns,0.041326
+lane_tile_eco,setup_slack_ns,0.04107
 lane_tile_eco,synth_cells,18142
 lane_tile_eco,timed_endpoints,14134
-lane_tile_eco,wire_length_um,129575
+lane_tile_eco,wire_length_um,129567
