@@ -50,34 +50,29 @@ keep-outs that hold the top's routes clear, repairs and fills, and the top's
 unchanged and still builds and signs off as released; its figures below stay
 those of its own records.
 
-State at the latest commit: one `make signoff` of commit 22403fd from an empty
-build folder (`runs/11_release_1_1.rst`) passed release 1.0 at both levels with
-every own check, as before, and made the change order. The 1.1 tile's sign-off
-run passed every check but one goal: the change order rerouted 2,665 nets
-against a goal of 2,500, which was set from the first runs before the
-keep-outs around the top's wires were added, so `lane_tile_eco` is SIGNOFF
-OPEN and that goal stands in `signoff/pending` (one attempt made). The run
-then stopped, as make stops on a failed step; the rest of it (the 1.1 top's
-sign-off, the own checks and hand-off simulations on the 1.1 layouts, the
-top's deck with `--seed 2` and `--seed 3`, the views) was started again on the
-same build folder at commit f87b32a, which adds only the pending row. The 1.1
-top's sign-off then passed every check but `levels`, which is open with the
-tile (SIGNOFF OPEN). The own checks and hand-off simulations on the 1.1
-layouts passed, and the views of both releases were written
-(`runs/11_release_1_1.rst`). Release 1.1 is not signed off.
+Release 1.1 is signed off at both levels. One `make signoff` of commit
+eadce4b in a fresh clone with an empty build folder, in one uninterrupted call
+(`runs/12_release_1_1_signoff.rst`), gave SIGNOFF PASS for all four
+configurations (`lane_tile` and `bert_top` of release 1.0, `lane_tile_eco`
+and `bert_top_eco` of release 1.1), every own check and hand-off simulation
+passed on both releases' layouts, the top's deck passed on the 1.1 layout with
+two more draws of windows, and the views of both releases were written.
+`signoff run --release` then passed on both 1.1 configurations on the same
+layouts (SIGNOFF PASS with 29 and 31 checks, `record` and `lock` among them). The commits after eadce4b change only documents and
+records, and every figure in this section comes from that run.
 
 | item | release 1.1 | source |
 |---|---|---|
 | patch | 12 changed and 8 new registers; 170 cone cells, 14 inverters and 8 flops on 231 nets of the 1.0 netlist | `reports/patch.rpt` of `make eco` |
-| frozen against 1.0 | pins, pin order, outline unchanged; 198 cells added, 114 removed, 0 resized, 0 moved; 2,665 nets rerouted (goal 2,500, open) | sign-off `frozen`, `goals` on lane_tile_eco |
-| tile timing | setup +41.3 ps (SS, func), hold +6.1 ps (FF), against +42.4 and +5.9 ps in 1.0; every mode at SS, TT and FF met | sign-off `slack` on lane_tile_eco |
-| tile clock | skew 25.1 ps (1.0: 24.4 ps); the 8 new flops on two leaf nets of `core_clk`, inserted into one of the four scan chains (868 flops each in 1.0) | sign-off `clocks`, log of `make eco` |
+| frozen against 1.0 | pins, pin order, outline unchanged; 198 cells added (goal at most 240), 114 removed (at most 130), 0 resized, 0 moved; 2,338 nets rerouted (at most 2,500): the 475 nets with changed pins and those around them whose 1.0 wire the restore pass could not put back | sign-off `frozen`, `goals` on lane_tile_eco |
+| tile timing | setup +41.1 ps (SS, every mode), hold +6.1 ps (FF), against +42.4 and +5.9 ps in 1.0; every mode at SS, TT and FF met | sign-off `slack` on lane_tile_eco |
+| tile clock | skew 25.2 ps (1.0: 24.4 ps); the 8 new flops on two leaf nets of `core_clk`, inserted into one of the four scan chains (868 flops each in 1.0, 876 in that chain now) | sign-off `clocks`, log of `make eco` |
 | tile IR, power | 0.22% (1.54 mV) at 10.63 mW, as in 1.0 | sign-off `ir`, `power` |
 | tile DRC, LVS, equivalence | pass; the 1.1 netlist proved equal to the patched RTL with all 163 points compared | sign-off `drc`, `lvs`, `equiv`, `rtl`; `make eco-equiv` |
 | function | tile 12 runs, top 10 runs pass; mutants 29 of 30 at each level, 20 of 20 in control logic; every new run fails on the 1.0 RTL | sign-off `bench`, `mutants`; `doc/verification.rst` |
-| top with the 1.1 tile | its own layout unchanged (26 frozen items, no cell or net changed); setup +104.4 ps (1.0: +108.9, a tile scan output into a lockup latch), hold +8.6 ps; every check passes, `levels` open with the tile | sign-off of bert_top_eco |
-| own checks on 1.1 | all pass: flat setup +38.1 ps and hold +6.1 ps (1.0: +39.0, +5.9), boundary +101.2 / +22.6 ps, skew 25.2 ps in a tile and 36.7 ps tile to top, tile model within +1.54 ps, scan chains up to 876 (tile) and 2,115 (top), reset state, combined drop 1.42% in the tiles and 1.63% at SRAM 1 | `make eco-checks` |
-| clearance from the top | no added shape within spacing of a top shape; the top's `routing` check passed against the carved abstract (6 of 6 items) | `make eco-clearance`, sign-off `routing` on bert_top_eco |
+| top with the 1.1 tile | its own layout unchanged (no cell or net changed); setup +104.5 ps (1.0: +108.9, a tile scan output into a lockup latch), hold +8.6 ps, as in 1.0; every check passes, `levels` too | sign-off of bert_top_eco |
+| own checks on 1.1 | all pass: flat setup +38.3 ps and hold +6.1 ps (1.0: +39.0, +5.9), boundary +101.4 / +22.6 ps, skew 25.2 ps in a tile and 36.7 ps tile to top, tile model within +1.54 ps, scan chains up to 876 (tile) and 2,115 (top), reset state, combined drop 1.42% in the tiles and 1.63% at SRAM 1 | `make eco-checks`, `make eco-handoff-sims` |
+| clearance from the top | no added shape within spacing of a top shape; the top's `routing` check passed against the carved abstract | `make eco-clearance`, sign-off `routing` on bert_top_eco |
 
 The hand-off set of release 1.1 (`make views`, `build/views_1.1`): the 1.1
 tile's LEF (`lane_tile.lef`, the carved abstract, whose size and pins equal
@@ -126,18 +121,23 @@ Release 1.0 is signed off at both levels: one `make signoff` of commit 5f79cc9
 from an empty build folder gave SIGNOFF PASS for `lane_tile` and for
 `bert_top` (including the tile's level), every one of the project's own checks
 passed, and `signoff run --release` (`make release`) passed at both levels on
-the same layouts. The `make signoff` of commit 22403fd repeated both 1.0
-verdicts and checks. The RTL and testbenches of release 1.0 are frozen
-(`doc/spec.rst`, "Tile outline").
+the same layouts. The `make signoff` runs of commits 22403fd and eadce4b
+repeated both 1.0 verdicts, figures and checks. The RTL and testbenches of
+release 1.0 are frozen (`doc/spec.rst`, "Tile outline").
 
-Release 1.1 is not signed off. `signoff/pending` holds one row, the 1.1 tile's
-goal on rerouted nets (above). The sign-off `rtl` check leaves 87 of the
-tile's compare points (25 in `u_lms_adapt.count`, 62 in `u_prbs_check`) to
-random cycles; `make tile-equiv-routed` proves the routed 1.0 netlist equal to
-its RTL with all of them compared (`doc/checks.rst`, "Equivalence of the
-routed tile"), and `make eco-equiv`, part of `make signoff`, does the same for
-the 1.1 netlist. `make tile-equiv-routed` was run on the 1.0 layout and is not
-part of `make signoff`.
+Release 1.1 is signed off at both levels: the `make signoff` of commit
+eadce4b from an empty build folder gave SIGNOFF PASS for `lane_tile_eco` and
+`bert_top_eco` beside the two 1.0 verdicts, with every own check on both
+releases, and `signoff run --release` passed on both 1.1 configurations
+(`runs/12_release_1_1_signoff.rst`). No sign-off item is open, so the project
+has no `signoff/pending`.
+
+The sign-off `rtl` check leaves 87 of the tile's compare points (25 in
+`u_lms_adapt.count`, 62 in `u_prbs_check`) to random cycles;
+`make tile-equiv-routed` proves the routed 1.0 netlist equal to its RTL with
+all of them compared (`doc/checks.rst`, "Equivalence of the routed tile"), and
+`make eco-equiv` does the same for the 1.1 netlist. Both, and
+`make tile-equiv-fault` with its planted fault, are part of `make signoff`.
 
 What is still open or rests on an estimate:
 
@@ -158,6 +158,13 @@ What is still open or rests on an estimate:
   below the top band of the other lane registers, and the 1.1 abstract is a
   carved copy of the written one (`doc/integration.rst`, "Release 1.1").
   Further mutant draws left survivors in 1.0 logic (`doc/verification.rst`).
+- Release 1.1 reroutes 2,338 nets, five times the 475 whose pins changed: the
+  router moves the wires of neighbouring nets to make way, and the restore
+  pass puts back only those whose 1.0 wire leaves the route clean
+  (`runs/11_release_1_1.rst`, "Rerouted nets"). The top's setup margin is
+  +104.5 ps against +108.9 ps in 1.0, on the same path (a tile scan output
+  into a lockup latch), and the tile's output `ctle_code[0]` has 150.3 ps of
+  output setup margin against 182.3 ps in 1.0.
 - The top's setup margin fell from +119.6 to +108.9 ps when the tile's views
   were made to agree with its layout, which moved the tiles' clock about 9 ps
   later; the worst paths are the tiles' scan outputs into the top's lockup
@@ -203,8 +210,10 @@ sign-off. `build/` is created by the flow and is never committed.
 | `make ir-images` | the committed drop maps, on one scale |
 | `make cases`, `make model-test` | regenerate `tests/cases/` from the model, and test the model |
 
-CI (`bash .ci/run`) took 13.6 minutes on commit 22403fd, from a clean clone
-with an empty HOME, on a machine that ran `make signoff` at the same time.
+CI (`bash .ci/run`) passed on commit eadce4b from a clean clone with an empty
+HOME in 29.0 minutes, on a machine that ran the routing and sign-off of
+`make signoff` at the same time (13.6 minutes on commit 22403fd beside the same
+work).
 
 ## Layout of the repository
 
