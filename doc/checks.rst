@@ -607,6 +607,14 @@ another prefix. The call must come after the macro in that file, because
 ``u_lms_adapt.count[2][3]`` inverted (``EQUIV_FAULT_REGISTER``) and passes
 only when both proofs report a difference.
 
+``make signoff`` runs ``make tile-equiv-routed`` and ``make tile-equiv-fault``
+after the views of both releases. In the ``make signoff`` of commit eadce4b
+(``runs/12_release_1_1_signoff.rst``) the routed 1.0 netlist was proved equal
+to the 1.0 RTL by both proofs (22.1 s and 114.2 s), with all 163 points
+compared, and both proofs found the inverted bit (51.2 s and 79.8 s); the
+1.1 netlist was proved equal to the patched RTL by ``make eco-equiv`` (49.3 s
+and 48.7 s). Other jobs ran on the machine at the same time.
+
 The runs below were made on the release 1.0 layout, with 8 threads. The
 times are those of each proof, and the sum is close to the target's time.
 Other jobs ran on the machine at the same time, and a repeat of the first run
