@@ -58,8 +58,9 @@ and `bert_top_eco` of release 1.1), every own check and hand-off simulation
 passed on both releases' layouts, the top's deck passed on the 1.1 layout with
 two more draws of windows, and the views of both releases were written.
 `signoff run --release` then passed on both 1.1 configurations on the same
-layouts (SIGNOFF PASS with 29 and 31 checks, `record` and `lock` among them). The commits after eadce4b change only documents and
-records, and every figure in this section comes from that run.
+layouts (SIGNOFF PASS with 29 and 31 checks, `record` and `lock` among them).
+The commits after eadce4b change only documents and records, and every figure
+in this section comes from that run.
 
 | item | release 1.1 | source |
 |---|---|---|
@@ -77,8 +78,7 @@ records, and every figure in this section comes from that run.
 The hand-off set of release 1.1 (`make views`, `build/views_1.1`): the 1.1
 tile's LEF (`lane_tile.lef`, the carved abstract, whose size and pins equal
 1.0's and whose obstructions differ, so it does not equal 1.0's LEF byte for
-byte), Liberty at
-SS, TT and FF, GDS, routed netlist, SPEF and an SDC for each mode; the top's
+byte), Liberty at SS, TT and FF, GDS, routed netlist, SPEF and an SDC for each mode; the top's
 1.0 database, DEF, netlist, SPEF and SDCs with the GDS that holds the 1.1
 tile. Tests, coverage and mutants of the change are in
 `doc/verification.rst`.
@@ -87,8 +87,9 @@ tile. Tests, coverage and mutants of the change are in
 
 Every figure comes from one `make signoff` of commit 5f79cc9 from an empty
 build folder (`runs/08_final_signoff.rst`): the sign-off runs of both levels,
-whose figures are in `runs/signoff.csv`, and the project's own checks named in
-the last column. The SRAM model is typical-only and derated by 10%, so figures
+whose figures are in `runs/signoff.csv` (written again by the `make signoff`
+of eadce4b, with the same figures for both 1.0 levels), and the project's own
+checks named in the last column. The SRAM model is typical-only and derated by 10%, so figures
 that rest on it are estimates.
 
 | target | specification | measured | source |
@@ -210,10 +211,9 @@ sign-off. `build/` is created by the flow and is never committed.
 | `make ir-images` | the committed drop maps, on one scale |
 | `make cases`, `make model-test` | regenerate `tests/cases/` from the model, and test the model |
 
-CI (`bash .ci/run`) passed on commit eadce4b from a clean clone with an empty
-HOME in 29.0 minutes, on a machine that ran the routing and sign-off of
-`make signoff` at the same time (13.6 minutes on commit 22403fd beside the same
-work).
+CI (`bash .ci/run`) passed on commit 6064ac6 from a clean clone with an empty
+HOME in 20.8 minutes with nothing else running on the machine, and on commit
+eadce4b in 29.0 minutes beside the routing and sign-off of `make signoff`.
 
 ## Layout of the repository
 
