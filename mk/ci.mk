@@ -1,6 +1,7 @@
 # continuous integration and sign-off
 
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
 CI_OUT := build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 4
@@ -32,7 +33,7 @@ ci-early-top: top-ci
 
 # whole sign-off of the top, after the tile's own (tile-signoff), then the project's checks
 top-signoff: tile-signoff top
-	$(SIGNOFF) run signoff/bert_top.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/bert_top
+	$(SIGNOFF) run signoff/bert_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/bert_top
 
 signoff-checks: top-signoff
 	$(MAKE) checks
@@ -49,3 +50,5 @@ release:
 	$(SIGNOFF) run signoff/bert_top.toml --release -j 8 --out $(RELEASE_OUT)/bert_top
 	$(SIGNOFF) run signoff/lane_tile_eco.toml --release -j 8 --out $(RELEASE_OUT)/lane_tile_eco
 	$(SIGNOFF) run signoff/bert_top_eco.toml --release -j 8 --out $(RELEASE_OUT)/bert_top_eco
+	$(SIGNOFF) run signoff/lane_tile_vt.toml --release -j 8 --out $(RELEASE_OUT)/lane_tile_vt
+	$(SIGNOFF) run signoff/bert_top_vt.toml --release -j 8 --out $(RELEASE_OUT)/bert_top_vt
