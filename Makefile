@@ -2,14 +2,20 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all signoff views clean FORCE
+.PHONY: all signoff signoff-targets views clean FORCE
 
 include $(wildcard tools/*.mk)
 include $(wildcard mk/*.mk)
 
 all: $(ALL_TARGETS)
 
-signoff: $(SIGNOFF_TARGETS)
+# independent levels and releases side by side, at most SIGNOFF_JOBS recipes at a time, each sign-off
+# run on SIGNOFF_CORES and each layout stage on its own pinned thread count
+SIGNOFF_JOBS ?= 3
+signoff:
+	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=target signoff-targets
+
+signoff-targets: $(SIGNOFF_TARGETS)
 
 views: $(VIEW_TARGETS)
 

@@ -207,11 +207,12 @@ ECO_TOP_SIGNOFF_RUN := build/signoff/bert_top_eco
 .PHONY: eco-tile-signoff eco-top-signoff eco-signoff-checks eco-checks eco-handoff-sims
 
 eco-tile-signoff: eco eco-views eco-equiv
-	$(SIGNOFF) run signoff/lane_tile_eco.toml -j 8 $(SIGNOFF_RECORD) --out $(ECO_TILE_SIGNOFF_RUN)
+	$(SIGNOFF) run signoff/lane_tile_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO_TILE_SIGNOFF_RUN)
 
-eco-top-signoff: eco-tile-signoff eco-top
+# the 1.0 top's sign-off run writes the database that this run's [frozen] start is
+eco-top-signoff: eco-tile-signoff eco-top top-signoff
 	@test -f build/signoff/bert_top/layout/final.odb || { echo "FAIL no sign-off run of the 1.0 top (make top-signoff)"; exit 2; }
-	$(SIGNOFF) run signoff/bert_top_eco.toml -j 8 $(SIGNOFF_RECORD) --out $(ECO_TOP_SIGNOFF_RUN)
+	$(SIGNOFF) run signoff/bert_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO_TOP_SIGNOFF_RUN)
 
 # the project's own checks on the 1.1 layouts, netlists and patched RTL, in folders of their own;
 # the formal proofs and the settling runs cover units and a bridge that the change leaves alone
@@ -228,7 +229,7 @@ eco-handoff-sims:
 
 eco-signoff-checks: eco-top-signoff
 	$(MAKE) eco-checks
-	$(MAKE) eco-handoff-sims views
+	$(MAKE) eco-handoff-sims
 
 SIGNOFF_TARGETS += eco-top-signoff eco-signoff-checks
 CLEAN_DIRS += build/checks_eco build/handoff_eco build/tile_model_eco
@@ -239,7 +240,7 @@ ECO_DRC_SEEDS := 2 3
 .PHONY: eco-top-drc-seeds
 eco-top-drc-seeds: eco-top-signoff
 	for seed in $(ECO_DRC_SEEDS); do \
-		$(SIGNOFF) run signoff/bert_top_eco.toml --only drc --seed $$seed -j 8 --out build/signoff/bert_top_eco_drc_seed$$seed || exit 1; \
+		$(SIGNOFF) run signoff/bert_top_eco.toml --only drc --seed $$seed -j $(SIGNOFF_CORES) --out build/signoff/bert_top_eco_drc_seed$$seed || exit 1; \
 	done
 
 SIGNOFF_TARGETS += eco-top-drc-seeds

@@ -151,7 +151,7 @@ SIGNOFF_RECORD ?= --record
 
 tile-signoff: tile tile-views $(TILE_REPORTS)/floorplan_targets.rpt
 	! grep '^missed' $(TILE_REPORTS)/finish.clock.rpt
-	$(SIGNOFF) run signoff/$(TILE).toml -j 8 $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/$(TILE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 .PHONY: tile-signoff
 
 ALL_TARGETS += tile tile-views
