@@ -16,7 +16,8 @@ vt_pairs_check = $(PYTHON) scripts/flow/vt_pairs.py $(VT_CELL_LEFS) --pairs $(1)
 VT_TILE_ENV = FLOW_LEVEL=$(TILE) FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_VT_SETTINGS=$(VT_TILE_SETTINGS) \
 	FLOW_BUILD=$(VT_TILE) FLOW_REPORTS=$(VT_REPORTS) FLOW_THREADS=$(LAYOUT_THREADS) FLOW_SPEF=$(ECO_VIEW_SPEF)
 
-# the functional mode swaps, at SS for setup and FF for hold; shift mode then takes back what it must
+# the functional mode swaps, at SS for setup and FF for hold; shift mode and then the flow's constraints,
+# which time scan_en, swap the cells that only they time and take back what they must
 $(VT_KEYS)/func.key: $(ECO_KEYS)/views.key FORCE
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/flow/stamp.py $@ $< flow/lane_tile/vt_swap.tcl $(VT_TILE_SETTINGS) $(VT_SOURCES) \
@@ -24,18 +25,29 @@ $(VT_KEYS)/func.key: $(ECO_KEYS)/views.key FORCE
 
 $(VT_TILE)/func.odb: $(VT_KEYS)/func.key | $(ECO_TILE)/final.odb $(ECO_VIEW_SPEF)
 	@mkdir -p $(VT_LOGS) $(VT_REPORTS)
-	$(VT_TILE_ENV) FLOW_MODE=func FLOW_VT_PASS=swap FLOW_SDC=constraints/lane_tile/func.sdc FLOW_IN=$(ECO_TILE)/final.odb FLOW_OUT=$@ \
+	$(VT_TILE_ENV) FLOW_MODE=func FLOW_SDC=constraints/lane_tile/func.sdc FLOW_IN=$(ECO_TILE)/final.odb FLOW_OUT=$@ \
 	$(call layout,flow/lane_tile/vt_swap.tcl,$(VT_LOGS)/func.log) || { rm -f $@; tail -20 $(VT_LOGS)/func.log; exit 1; }
 	@$(call layout_log_check,$(VT_LOGS)/func.log) || { rm -f $@; exit 1; }
 	@grep '^vt' $(VT_LOGS)/func.log
 	@$(call vt_pairs_check,$(VT_TILE)/func.pairs,$(VT_REPORTS)/func.pairs.rpt,$@)
 
-$(VT_KEYS)/final.key: $(VT_KEYS)/func.key FORCE
+$(VT_KEYS)/shift.key: $(VT_KEYS)/func.key FORCE
 	@$(PYTHON) scripts/flow/stamp.py $@ $< constraints/lane_tile/shift.sdc
 
-$(VT_TILE)/final.odb: $(VT_KEYS)/final.key | $(VT_TILE)/func.odb
-	$(VT_TILE_ENV) FLOW_MODE=shift FLOW_VT_PASS=check FLOW_VT_SWAPS=$(VT_TILE)/func.swaps.tcl FLOW_SDC=constraints/lane_tile/shift.sdc \
+$(VT_TILE)/shift.odb: $(VT_KEYS)/shift.key | $(VT_TILE)/func.odb
+	$(VT_TILE_ENV) FLOW_MODE=shift FLOW_VT_SWAPS=$(VT_TILE)/func.swaps.tcl FLOW_SDC=constraints/lane_tile/shift.sdc \
 	FLOW_IN=$(VT_TILE)/func.odb FLOW_OUT=$@ \
+	$(call layout,flow/lane_tile/vt_swap.tcl,$(VT_LOGS)/shift.log) || { rm -f $@; tail -20 $(VT_LOGS)/shift.log; exit 1; }
+	@$(call layout_log_check,$(VT_LOGS)/shift.log) || { rm -f $@; exit 1; }
+	@grep '^vt' $(VT_LOGS)/shift.log
+	@$(call vt_pairs_check,$(VT_TILE)/shift.pairs,$(VT_REPORTS)/shift.pairs.rpt,$@)
+
+$(VT_KEYS)/final.key: $(VT_KEYS)/shift.key FORCE
+	@$(PYTHON) scripts/flow/stamp.py $@ $< $(TILE_SDC)
+
+$(VT_TILE)/final.odb: $(VT_KEYS)/final.key | $(VT_TILE)/shift.odb
+	$(VT_TILE_ENV) FLOW_MODE=flow FLOW_VT_SWAPS=$(VT_TILE)/shift.swaps.tcl FLOW_SDC=$(TILE_SDC) \
+	FLOW_IN=$(VT_TILE)/shift.odb FLOW_OUT=$@ \
 	$(call layout,flow/lane_tile/vt_swap.tcl,$(VT_LOGS)/final.log) || { rm -f $@; tail -20 $(VT_LOGS)/final.log; exit 1; }
 	@$(call layout_log_check,$(VT_LOGS)/final.log) || { rm -f $@; exit 1; }
 	@grep '^vt' $(VT_LOGS)/final.log
@@ -122,17 +134,17 @@ VT_TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LEVEL=bert_top FLOW_SETTINGS=flow
 	FLOW_SPEF=$(TOP_DIR)/final.spef TILE_LEF=$(VT_VIEWS)/lane_tile.lef TILE_LIB_SS=$(VT_VIEWS)/lane_tile_ss.lib \
 	TILE_LIB_FF=$(VT_VIEWS)/lane_tile_ff.lib
 VT_TOP_SOURCES := flow/bert_top/vt_swap.tcl flow/bert_top/views.tcl flow/bert_top/settings.tcl $(VT_TOP_SETTINGS) \
-	$(VT_SOURCES) $(FLOW_TOOL_HOOKS) scripts/flow/vt_pairs.py
+	$(VT_SOURCES) $(FLOW_TOOL_HOOKS) scripts/flow/vt_pairs.py constraints/bert_top/func.sdc
 
-# $(call vt_top_session,MODE,INPUT,INPUT_KEY,PASS,SWAPS) writes build/bert_top_vt/MODE.odb
+# $(call vt_top_session,MODE,INPUT,INPUT_KEY,SWAPS,SDC) writes build/bert_top_vt/MODE.odb
 define vt_top_session
 $(VT_TOP)/keys/$(1).key: $(VT_KEYS)/views.key $(3) FORCE
 	@mkdir -p $$(@D)
-	@$$(PYTHON) scripts/flow/stamp.py $$@ $$(filter-out FORCE,$$^) $(VT_TOP_SOURCES) constraints/bert_top/$(1).sdc
+	@$$(PYTHON) scripts/flow/stamp.py $$@ $$(filter-out FORCE,$$^) $(VT_TOP_SOURCES) $(5)
 
 $(VT_TOP)/$(1).odb: $(VT_TOP)/keys/$(1).key | $(2) $(VT_VIEW_FILES)
 	@mkdir -p $(VT_TOP)/logs $(VT_TOP)/reports
-	$$(VT_TOP_ENV) FLOW_MODE=$(1) FLOW_VT_PASS=$(4) $(if $(5),FLOW_VT_SWAPS=$(5)) FLOW_SDC=constraints/bert_top/$(1).sdc \
+	$$(VT_TOP_ENV) FLOW_MODE=$(1) $(if $(4),FLOW_VT_SWAPS=$(4)) FLOW_SDC=$(5) \
 	FLOW_IN=$(2) FLOW_OUT=$$@ $$(call layout,flow/bert_top/vt_swap.tcl,$(VT_TOP)/logs/$(1).log) \
 		|| { rm -f $$@; tail -20 $(VT_TOP)/logs/$(1).log; exit 1; }
 	@$$(call layout_log_check,$(VT_TOP)/logs/$(1).log) || { rm -f $$@; exit 1; }
@@ -140,12 +152,13 @@ $(VT_TOP)/$(1).odb: $(VT_TOP)/keys/$(1).key | $(2) $(VT_VIEW_FILES)
 	@$$(call vt_pairs_check,$(VT_TOP)/$(1).pairs,$(VT_TOP)/reports/$(1).pairs.rpt,$$@)
 endef
 
-$(eval $(call vt_top_session,func,$(TOP_DIR)/final.odb,$(TOP_DIR)/final.key,swap,))
-$(eval $(call vt_top_session,bist,$(VT_TOP)/func.odb,$(VT_TOP)/keys/func.key,check,$(VT_TOP)/func.swaps.tcl))
-$(eval $(call vt_top_session,shift,$(VT_TOP)/bist.odb,$(VT_TOP)/keys/bist.key,check,$(VT_TOP)/bist.swaps.tcl))
+$(eval $(call vt_top_session,func,$(TOP_DIR)/final.odb,$(TOP_DIR)/final.key,,constraints/bert_top/func.sdc))
+$(eval $(call vt_top_session,bist,$(VT_TOP)/func.odb,$(VT_TOP)/keys/func.key,$(VT_TOP)/func.swaps.tcl,constraints/bert_top/bist.sdc))
+$(eval $(call vt_top_session,shift,$(VT_TOP)/bist.odb,$(VT_TOP)/keys/bist.key,$(VT_TOP)/bist.swaps.tcl,constraints/bert_top/shift.sdc))
+$(eval $(call vt_top_session,flow,$(VT_TOP)/shift.odb,$(VT_TOP)/keys/shift.key,$(VT_TOP)/shift.swaps.tcl,$(TOP_SDC)))
 
-$(VT_TOP)/final.def $(VT_TOP)/final.v: $(VT_TOP)/final.%: $(VT_TOP)/shift.odb
-	cp $(VT_TOP)/shift.$* $@
+$(VT_TOP)/final.def $(VT_TOP)/final.v: $(VT_TOP)/final.%: $(VT_TOP)/flow.odb
+	cp $(VT_TOP)/flow.$* $@
 
 VT_TOP_GDS_INPUTS = --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
@@ -183,7 +196,7 @@ $(VT_LEAKAGE): $(VT_TOP)/final.def $(VT_VIEW_SPEF) scripts/checks/leakage.tcl sc
 	$(call vt_leakage,$(VT_TILE)/final.odb,$(VT_VIEW_SPEF),constraints/lane_tile/func.sdc,,,$(VT_LOGS)/leakage_tile_1.2.log)
 	$(call vt_leakage,$(TOP_DIR)/final.odb,$(TOP_DIR)/final.spef,constraints/bert_top/func.sdc,\
 		$(ECO_ABSTRACT) $(PLATFORM_DIR)/lef/fakeram_256x64.lef,$(ECO_VIEWS)/lane_tile_ss.lib $(TOP_SRAM_LIB),$(VT_LOGS)/leakage_top_1.1.log)
-	$(call vt_leakage,$(VT_TOP)/shift.odb,$(TOP_DIR)/final.spef,constraints/bert_top/func.sdc,\
+	$(call vt_leakage,$(VT_TOP)/flow.odb,$(TOP_DIR)/final.spef,constraints/bert_top/func.sdc,\
 		$(VT_ABSTRACT) $(PLATFORM_DIR)/lef/fakeram_256x64.lef,$(VT_VIEWS)/lane_tile_ss.lib $(TOP_SRAM_LIB),$(VT_LOGS)/leakage_top_1.2.log)
 	$(PYTHON) scripts/checks/leakage_compare.py --tile $(VT_LOGS)/leakage_tile_1.1.log $(VT_LOGS)/leakage_tile_1.2.log \
 		--top $(VT_LOGS)/leakage_top_1.1.log $(VT_LOGS)/leakage_top_1.2.log > $@ || { cat $@; rm -f $@; exit 1; }
@@ -263,7 +276,7 @@ VT_HANDOFF_TOP_FILES := $(addprefix $(VT_HANDOFF_TOP)/bert_top.,odb def v gds) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(VT_HANDOFF_TOP)/bert_top_$(corner).spef) \
 	$(foreach mode,$(TOP_MODES),$(VT_HANDOFF_TOP)/bert_top.$(mode).sdc)
 
-$(VT_HANDOFF_TOP)/bert_top.odb: $(VT_TOP)/shift.odb
+$(VT_HANDOFF_TOP)/bert_top.odb: $(VT_TOP)/flow.odb
 	@mkdir -p $(@D)
 	cp $< $@
 $(VT_HANDOFF_TOP)/bert_top.def $(VT_HANDOFF_TOP)/bert_top.v $(VT_HANDOFF_TOP)/bert_top.gds: $(VT_HANDOFF_TOP)/bert_top.%: $(VT_TOP)/final.%

@@ -45,7 +45,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 339
+max = 330
 
 # leakage, virus power and drop below or not above release 1.1's 0.521220 mW, 117.215 mW and 1.3027%
 [[goal]]

@@ -33,7 +33,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 2191
+max = 2158
 
 # leakage at most 70% of release 1.1's 0.029371 mW, and virus power and drop not above 1.1's
 [[goal]]

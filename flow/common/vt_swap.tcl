@@ -2,6 +2,7 @@
 namespace eval vt_swap {
     variable swapped [dict create]
     variable kept [dict create]
+    variable untimed {}
 }
 
 proc vt_swap::flavour {master} {
@@ -51,7 +52,7 @@ proc vt_swap::slew {inst} {
 
 # clock gates, latches and every cell that drives a clock network keep their flavour, so that the
 # tree's insertion and skew stay as released; flip-flops may change, since the clock pins of the
-# flavours differ by less than 0.03 fF
+# flavours differ by at most 0.06 fF
 proc vt_swap::keeps_flavour {inst clock_cells} {
     if {[get_property $inst liberty_cell] eq ""} { return unmodelled }
     if {[get_property $inst is_clock_gate] || [dict exists $clock_cells [get_full_name $inst]]} { return clock }
@@ -69,8 +70,8 @@ proc vt_swap::write_pairs {file} {
     close $out
 }
 
-# every cell that may change, with the reason of each that may not
-proc vt_swap::candidates {port_paths_kept} {
+# every cell that may change, with the reason of each that may not; ONLY, if not empty, limits them
+proc vt_swap::candidates {port_paths_kept only} {
     variable kept
     set port_cells [dict create]
     if {$port_paths_kept} {
@@ -85,6 +86,7 @@ proc vt_swap::candidates {port_paths_kept} {
         set master [get_property $inst ref_name]
         if {[flavour $master] ni {SL L} || ![llength [outputs $inst]]} continue
         set name [get_full_name $inst]
+        if {[dict size $only] && ![dict exists $only $name]} continue
         set reason [keeps_flavour $inst $clock_cells]
         if {$reason eq "" && [dict exists $port_cells $name]} { set reason port_path }
         if {$reason ne ""} {
@@ -97,16 +99,24 @@ proc vt_swap::candidates {port_paths_kept} {
 }
 
 # the greedy pass, the largest leakage first (area, ten times over for SLVT); a swap stays where the
-# worst path through the cell keeps the floor, its hold does not fall below the floor, and its slew is in bounds
-proc vt_swap::run {floor floor_hold max_slew port_paths_kept} {
+# worst path through the cell keeps the floor, its hold does not fall below the floor, and its slew is in
+# bounds. A cell that no path of this mode times is left to the next mode's session, and one that no mode
+# times (a tree held by case analysis in every mode, such as scan_en's) keeps its flavour
+proc vt_swap::run {floor floor_hold max_slew port_paths_kept {only {}}} {
     variable swapped
     variable kept
+    variable untimed
     set count 0
-    foreach entry [lsort -real -decreasing -index 0 [candidates $port_paths_kept]] {
+    foreach entry [lsort -real -decreasing -index 0 [candidates $port_paths_kept $only]] {
         lassign $entry weight start inst
         set hold_floor [expr {min($floor_hold, [slack $inst min])}]
         set master [get_property $inst ref_name]
         set name [get_full_name $inst]
+        if {$start >= 1e29} {
+            dict incr kept "[flavour $master] untimed"
+            lappend untimed $name
+            continue
+        }
         if {$start < $floor} {
             dict incr kept "[flavour $master] slack"
             continue
@@ -189,11 +199,13 @@ proc vt_swap::restore_setup {floor} {
     error "vt: setup paths under $floor ps still pass swapped cells after 20 rounds"
 }
 
-# the swaps so far, for the sessions of the other modes
+# the swaps so far, and the cells that this mode does not time, for the session of the next mode
 proc vt_swap::write_swaps {file} {
     variable swapped
+    variable untimed
     set out [open $file w]
     dict for {name change} $swapped { puts $out [list dict set ::vt_swap::swapped $name $change] }
+    puts $out [list set ::vt_swap::untimed_before $untimed]
     close $out
 }
 

@@ -6,6 +6,8 @@ import sys
 
 # the layers that set a cell's threshold, which are all that may differ within a pair
 IMPLANT = re.compile(r'^(S?L|R)VT[NP]$')
+# a swap must raise the threshold
+RANK = {'SL': 0, 'L': 1, 'R': 2}
 
 
 def read_lef(path, macros):
@@ -19,7 +21,8 @@ def read_lef(path, macros):
                 continue
             if words[0] == 'MACRO':
                 name = words[1]
-                macros[name] = {'size': None, 'class': None, 'site': None, 'pins': {}, 'obs': []}
+                macros[name] = {'size': None, 'class': None, 'site': None, 'origin': None, 'foreign': None,
+                                'symmetry': None, 'pins': {}, 'obs': []}
             elif name is None:
                 continue
             elif words[0] == 'END' and len(words) > 1 and words[1] == name:
@@ -30,6 +33,12 @@ def read_lef(path, macros):
                 macros[name]['class'] = ' '.join(words[1:])
             elif words[0] == 'SITE':
                 macros[name]['site'] = words[1]
+            elif words[0] == 'ORIGIN':
+                macros[name]['origin'] = tuple(words[1:])
+            elif words[0] == 'FOREIGN':
+                macros[name]['foreign'] = tuple(words[2:])
+            elif words[0] == 'SYMMETRY':
+                macros[name]['symmetry'] = tuple(words[1:])
             elif words[0] == 'PIN':
                 pin = words[1]
                 shapes = macros[name]['pins'].setdefault(pin, [])
@@ -38,12 +47,12 @@ def read_lef(path, macros):
                 shapes = macros[name]['obs']
             elif words[0] == 'END' and pin is not None and len(words) > 1 and words[1] == pin:
                 pin = None
-            elif pin is not None and words[0] in ('DIRECTION', 'USE', 'LAYER', 'RECT', 'POLYGON'):
+            elif pin is not None and words[0] in ('DIRECTION', 'USE', 'SHAPE', 'LAYER', 'RECT', 'POLYGON', 'VIA'):
                 shapes.append(tuple(words))
 
 
 def footprint(macro):
-    """Size, pins and pin shapes, and obstructions on every layer but the implants."""
+    """Size, placement, pins and pin shapes, and obstructions on every layer but the implants."""
     obs = []
     layer = None
     for shape in macro['obs']:
@@ -51,7 +60,8 @@ def footprint(macro):
             layer = shape[1]
         if layer is not None and not IMPLANT.match(layer):
             obs.append(shape)
-    return macro['size'], macro['class'], macro['site'], macro['pins'], obs
+    return (macro['size'], macro['class'], macro['site'], macro['origin'], macro['foreign'], macro['symmetry'],
+            macro['pins'], obs)
 
 
 def plant(macro):
@@ -100,8 +110,12 @@ def main():
         if old.rsplit('_', 1)[0] != new.rsplit('_', 1)[0]:
             differ.append('%s -> %s: not the same cell' % (old, new))
             continue
+        ranks = [RANK.get(name.rsplit('_', 1)[1]) for name in (old, new)]
+        if None in ranks or ranks[1] <= ranks[0]:
+            differ.append('%s -> %s: not a higher threshold' % (old, new))
+            continue
         before, after = footprint(macros[old]), footprint(macros[new])
-        parts = ('size', 'class', 'site', 'pins', 'obstructions')
+        parts = ('size', 'class', 'site', 'origin', 'foreign offset', 'symmetry', 'pins', 'obstructions')
         changed = [part for part, a, b in zip(parts, before, after) if a != b]
         if changed:
             differ.append('%s -> %s: %s differ' % (old, new, ', '.join(changed)))
@@ -110,7 +124,7 @@ def main():
     if differ:
         print('VT PAIRS FAIL %d of %d pairs differ' % (len(differ), len(pairs)))
         return 1
-    print('VT PAIRS PASS %d pairs of the same size, pins, pin shapes and obstructions' % len(pairs))
+    print('VT PAIRS PASS %d pairs of the same size, placement, pins, pin shapes and obstructions' % len(pairs))
     return 0
 
 
