@@ -301,3 +301,12 @@ signoff-views: signoff-checks eco-signoff-checks vt-signoff-checks
 	$(MAKE) views
 
 SIGNOFF_TARGETS += signoff-views
+
+# the SLVT cells that the 1.2 tile keeps, by the endpoint of the worst setup path through each (func, SS)
+.PHONY: vt-kept
+vt-kept: $(VT_TILE)/final.odb $(VT_VIEW_SPEF)
+	FLOW_LEVEL=$(TILE) FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_THREADS=$(LAYOUT_THREADS) FLOW_IN=$(VT_TILE)/final.odb \
+	FLOW_SPEF=$(VT_VIEW_SPEF) FLOW_SDC=constraints/lane_tile/func.sdc \
+	$(call layout,scripts/checks/vt_kept.tcl,$(VT_LOGS)/kept.log) || { tail -20 $(VT_LOGS)/kept.log; exit 1; }
+	grep '^VT KEPT' $(VT_LOGS)/kept.log | sed 's/^VT KEPT //' > $(VT_REPORTS)/kept.rpt
+	cat $(VT_REPORTS)/kept.rpt
