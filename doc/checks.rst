@@ -784,6 +784,46 @@ contact, which the top's sign-off ``lvs`` decides. ``make eco-clearance-fault``
 draws one of the top's M6 shapes over the first tile into the 1.1 tile and
 passes only when the check fails.
 
+Checks of release 1.2
+---------------------
+
+``make vt-checks`` runs ``make checks`` on the 1.2 tile and the top that holds
+it, with the inputs of the two 1.2 sign-off runs (``build/signoff/lane_tile_vt``
+and ``build/signoff/bert_top_vt``), the 1.2 tile's views and abstract, and the
+file lists of the 1.1 RTL, into ``build/checks_vt``; ``make vt-handoff-sims``
+runs the memory BIST and scan simulations on the 1.2 netlists into
+``build/handoff_vt``. The counter proofs and the settling sweeps are left out,
+as at 1.1, because release 1.2 changes no RTL. Three checks belong to the
+change itself, and each is seen to fail on a planted input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+     - planted input that must fail
+   * - ``scripts/flow/vt_pairs.py``, in each session of ``make vt``
+     - every pair of masters swapped raises the threshold and has the same
+       size, class, site, origin, foreign offset, symmetry, pins (direction,
+       use, shapes, vias) and obstructions, threshold implants aside
+     - ``make vt-pairs-fault``: the first pin shape of a master in use
+       moved by one site
+   * - ``scripts/flow/metal_compare.py`` (``reports/metal.rpt``)
+     - the 1.2 abstracts and SPEF equal 1.1's but for the implant
+       obstructions, the SPEF date line and the cell names of its pin entries
+     - the 1.1 carved abstract against the 1.0 abstract, whose obstructions
+       the change order altered
+   * - ``scripts/checks/leakage_compare.py`` (``make vt-leakage``)
+     - at SS (0.63 V, 100 C) the tile's own cells leak at least 30% less than
+       in 1.1 and the top's own cells less than in 1.1
+     - release 1.1 against itself
+
+The leakage at SS comes from ``scripts/checks/leakage.tcl``: one timer session
+a database with the SS Liberty of every flavour, the views' parasitics and the
+``func`` constraints, whose ``report_power`` groups give the sequential,
+combinational and clock cells (the tiles and SRAMs at the top are macros and
+left out).
+
 Results
 -------
 

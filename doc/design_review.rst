@@ -217,6 +217,44 @@ testbenches name them, with the tile's runs marked "tile" and the top's "top".
        new flops in the sign-off ``clocks`` check and ``make eco-checks``
        (Verification of release 1.1; Integration notes, section "Release
        1.1")
+   * - E2
+     - The first version of the release 1.2 threshold recovery was worked
+       against the specification and the change alone, with a cell on a
+       setup path at SS and a hold path at FF, a clock mux built from a
+       gate, the tile's outputs at the top's boundary, shift-mode hold
+       through swapped flops, and pairs of masters that differ. The
+       functional session swapped the ``scan_en`` buffer tree, which every
+       sign-off mode holds constant, without timing it: under the tile's
+       flow constraints its worst path fell from +79.9 to -57.2 ps. The
+       pair check did not compare origin, foreign offset, symmetry or pin
+       vias, and passed a pair that lowers the threshold. The stated reason
+       for swapping flops gave 0.03 fF where ``SDFHx4``'s clock pin differs
+       by 0.06 fF, and the views were said to stay those of 1.1 although
+       they move by up to 0.7 ps. The first draft also let the top's
+       ``AO22`` clock mux swap, since it looked for clock pins by a property
+       that the mux output does not carry.
+     - M
+     - A cell that no path of a session times waits for a session that
+       times it, and the last session reads the flow's constraints, which
+       time ``scan_en`` (against a floor of 42 ps in the tile). The pair
+       check compares every placement field and pin via and refuses a
+       lowering pair. Clock-network cells are found by walking every clock
+       from its source to the register clock pins. The integration notes
+       give the 0.06 fF and the 0.7 ps. Still open from that review: no rule
+       keeps synchronizer flops at their flavour (all are RVT, so none
+       changed); the restore passes look at 1,000 paths, one an
+       endpoint; a later session does not time the modes before it again,
+       which sign-off does.
+     - the cases, worked on the first trial: a swapped inverter at +42.06 ps
+       setup (SS) and +29.68 ps hold (FF) through it; 243 clock-network
+       cells in the tile and 430 at the top with none changed, both
+       ``AO22x2`` clock muxes kept; clock arrival at swapped flops within
+       0.44 ps; boundary margins of at least +101 ps setup and +43 ps hold;
+       shift-mode hold into swapped flops at +8.72 ps (1.1: +8.19 ps);
+       ``vt_pairs.py`` failing on ``INVx1`` against ``INVx2`` and on a
+       moved pin. Then ``make vt`` (the flow session of each level),
+       ``make vt-pairs-fault``, and sign-off of ``lane_tile_vt`` and
+       ``bert_top_vt`` (``runs/13_release_1_2.rst``)
 
 No fault was found in the DFE word boundary and the LMS signs, the 8-cycle
 adaptation loop, the record layout, the number of SRAMs and their mapping, the

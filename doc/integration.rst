@@ -402,3 +402,103 @@ for each mode, and the top's database, DEF, netlist, SPEF and SDCs of release
 1.0 with the GDS that holds the 1.1 tile. The figures of the sign-off runs are
 in ``runs/12_release_1_1_signoff.rst``, from the ``make signoff`` of commit
 eadce4b; ``runs/11_release_1_1.rst`` records the runs that led there.
+
+Release 1.2
+-----------
+
+Release 1.2 gives back leakage on the routed 1.1 databases of both levels
+without moving a cell or touching a wire: a cell takes the higher-threshold
+twin of its master (SLVT to LVT or RVT, LVT to RVT) of the same function and
+drive where timing allows. The RTL, model, cases and testbenches are those of
+release 1.1, and releases 1.0 and 1.1 still build and sign off as released.
+``make vt`` runs the pass (``flow/common/vt_swap.tcl``) in one timer session a
+mode, with the SS and FF corners loaded, the views' parasitics read before the
+mode's sign-off constraints, and those constraints' OCV and uncertainty.
+
+The pass takes the cells in order of leakage, largest first (cell area, ten
+times over for an SLVT cell), tries the RVT twin and then the LVT twin, and
+keeps a swap when the worst setup slack of the paths through the cell at SS
+stays at or above the floor, its hold slack at FF does not fall below the
+hold floor (or below its own value where that is lower), and its output slew
+stays below 250 ps. A swap that fails every twin is undone. After the pass,
+any setup path under the floor that passes a swapped cell and any hold path
+under the hold floor beside a swapped cell (a swapped cell has a smaller input
+capacitance, which speeds up its driver's other loads) gets its cells back,
+round by round. The sessions follow the modes: the tile runs ``func``, then
+``shift``, then its flow constraints, and the top runs ``func``, ``bist``,
+``shift`` and its flow constraints. Each session takes back what its own mode
+needs, and swaps only cells that no session before it could time. A cell that
+no sign-off mode times is judged by the flow's constraints, which leave
+``scan_en`` free: every sign-off mode holds ``scan_en`` constant, so its
+buffer tree (232 cells in the tile, 214 of them SLVT) is timed nowhere else.
+The tile's views, written in ``func``, carry no arc through that tree, so the
+flow session may change port-path cells among those cells; the flow's input
+budget of ``scan_en`` (376 ps in the tile, 4 ns against ``scan_clk`` at the
+top) then keeps the same floor as every other path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - tile
+     - top
+   * - setup floor in the pass's timing (sign-off margin)
+     - 42.0 ps (+40 ps at SS)
+     - 102.0 ps (+100 ps at SS)
+   * - hold floor in the pass's timing (sign-off margin)
+     - 6.0 ps (+5.9 ps at FF)
+     - 8.4 ps (+8.0 ps at FF)
+   * - cells that keep their flavour
+     - clock gates, latches, every cell that drives a clock network, and the
+       cells on paths from the input ports and to the output ports
+     - clock gates, the clock muxes, lockup latches and every cell that drives
+       a clock network
+
+The guard band between the floors and the sign-off margins covers the
+difference between the pass's timing and sign-off's. The pass times with the
+kit's Liberty and the views' extraction, and sign-off with its own extraction
+and corrected copies of the sequential libraries. On the 1.1 tile the pass
+read the worst setup 2.8 ps below sign-off (+38.3 against +41.1 ps) and
+4.3 ps below on a path clocked through a clock gate, and hold within 0.02 ps.
+On the 1.1 top it read setup 0.8 ps below sign-off and hold 0.2 ps above it,
+so the top's hold floor keeps 0.4 ps.
+
+Flip-flops may change flavour. Their clock pins differ by at most 0.06 fF
+between flavours (``SDFHx4``), so the tree's insertion and skew stay those of
+1.1: in the first trial the clock arrival at the swapped flops moved by at
+most 0.44 ps, and the tile's skew stayed 25.2 ps at sign-off. Clock-network
+cells are found by walking every clock from its source through buffers, gates
+and muxes to the register clock pins, so a clock mux built from an ``AO22``
+gate is held like a buffer. Synchronizer flops have no rule of their own; all
+of them are RVT, so none changed. The tile's port-path cells keep their flavour so that the tile's
+Liberty views, and the top's boundary paths through them, stay close to 1.1's.
+They are not equal: swapped cells share clock and net loads with the port
+registers, and in the first trial an output's clock-to-output fell by up to
+0.69 ps and an input's setup rose by up to 0.20 ps (SS).
+
+Every pair of masters that a session used is compared in the kit's LEF files
+(``scripts/flow/vt_pairs.py``): size, class, site, every pin with its
+direction, use and shapes, and the obstructions on every layer except the
+threshold implants. A pair that differs stops the stage, and
+``make vt-pairs-fault`` moves one pin shape of a master in use and passes only
+when the check fails. The check also refuses a pair that does not raise the
+threshold, and compares origin, foreign offset, symmetry and pin vias. None of
+the pairs in use (141 at the tile, 87 at the top) differs.
+
+The views are written again from the 1.2 tile, as for release 1.1
+(``make vt-views``). ``build/lane_tile_vt/reports/metal.rpt`` compares them
+with 1.1's (``scripts/flow/metal_compare.py``). Neither the abstract nor the
+SPEF equals 1.1's byte for byte. The abstract carries the cells' threshold
+implant layers (``RVTN``, ``LVTN``, ``SLVTN`` and their P twins) as
+obstructions, which follow each cell's flavour. The SPEF names the cell of
+every pin entry (``*I *59357:A I *D BUFx6f_ASAP7_75t_R``) and has a date line.
+Without those, both equal 1.1's, every wire and parasitic included. The top
+keeps release 1.0's layout, takes the flavour changes of its own cells
+(``build/bert_top_vt``) and the 1.2 tile's GDS and carved abstract, and reads
+the 1.0 top's SPEF, whose wires are unchanged.
+
+The hand-off set of release 1.2 (``make views``) is in ``build/views_1.2``: the
+1.2 tile's carved LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and an SDC
+for each mode, and the top's 1.2 database, DEF, netlist and GDS with the 1.0
+top's SPEF and SDCs. The figures of its sign-off runs and the runs that led
+there are in ``runs/13_release_1_2.rst``.

@@ -251,3 +251,73 @@ sign-off runs. Area is the standard-cell area of the level.
      - 0
      - 2,916
      - ``12_release_1_1_signoff.rst``
+   * - first trial of the threshold recovery (54040a3) in the 1.1 build, ``signoff run`` without ``--record``
+     - tile
+     - sign-off, every check but ``record`` passed
+     - +41.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,101
+     - ``13_release_1_2.rst``
+   * - threshold recovery of e13825f (untimed cells left to the flow session) in the 1.1 build, without ``--record``
+     - tile
+     - sign-off, every check but ``record`` passed
+     - +41.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,101
+     - ``13_release_1_2.rst``
+   * - ``make signoff`` of e13825f, release 1.2 tile
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +41.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,101
+     - ``13_release_1_2.rst``
+   * - ``make signoff`` of e13825f, release 1.2 top with the 1.2 tile
+     - top
+     - sign-off, SIGNOFF PASS
+     - +104.6
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 2,916
+     - ``13_release_1_2.rst``
+   * - ``make signoff`` of e13825f, releases 1.0 and 1.1 (four configurations, figures equal to eadce4b's)
+     - both
+     - sign-off, SIGNOFF PASS
+     - +42.4, +108.9, +41.1, +104.5
+     - 0
+     - +5.9, +8.6, +6.1, +8.6
+     - 0
+     - 0
+     - 
+     - ``13_release_1_2.rst``
+   * - ``signoff run --release`` on the 1.2 layouts of e13825f
+     - tile
+     - release bars, SIGNOFF PASS
+     - +41.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,101
+     - ``13_release_1_2.rst``
+   * - ``signoff run --release`` on the 1.2 layouts of e13825f
+     - top
+     - release bars, SIGNOFF PASS
+     - +104.6
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 2,916
+     - ``13_release_1_2.rst``

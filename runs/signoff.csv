@@ -35,6 +35,24 @@ bert_top_eco,synth_cells,13395
 bert_top_eco,throughput_gbps,272.051
 bert_top_eco,timed_endpoints,31163
 bert_top_eco,wire_length_um,249586
+bert_top_vt,bench_cycles,8820
+bert_top_vt,bench_ui_per_cycle,256
+bert_top_vt,bench_window_end_ns,5954.9
+bert_top_vt,bench_window_start_ns,5709.9
+bert_top_vt,cell_area_um2,2915.5
+bert_top_vt,core_area_um2,76460.8
+bert_top_vt,die_area_um2,77998.8
+bert_top_vt,excepted_endpoints,372
+bert_top_vt,exceptions,14
+bert_top_vt,hold_slack_ns,0.011178
+bert_top_vt,max_delays_ns,0.941
+bert_top_vt,period_ns,0.941
+bert_top_vt,power_mw,116.464
+bert_top_vt,setup_slack_ns,0.104561
+bert_top_vt,synth_cells,13395
+bert_top_vt,throughput_gbps,272.051
+bert_top_vt,timed_endpoints,31163
+bert_top_vt,wire_length_um,249586
 lane_tile,bench_cycles,1781
 lane_tile,bench_ui_per_cycle,32
 lane_tile,cell_area_um2,3091.53
@@ -65,3 +83,18 @@ lane_tile_eco,setup_slack_ns,0.04107
 lane_tile_eco,synth_cells,18142
 lane_tile_eco,timed_endpoints,14134
 lane_tile_eco,wire_length_um,129567
+lane_tile_vt,bench_cycles,1781
+lane_tile_vt,bench_ui_per_cycle,32
+lane_tile_vt,cell_area_um2,3100.68
+lane_tile_vt,core_area_um2,4627.76
+lane_tile_vt,die_area_um2,4934.53
+lane_tile_vt,excepted_endpoints,0
+lane_tile_vt,exceptions,2
+lane_tile_vt,hold_slack_ns,0.006162
+lane_tile_vt,lane_throughput_gbps,34.0064
+lane_tile_vt,period_ns,0.941
+lane_tile_vt,power_mw,10.54
+lane_tile_vt,setup_slack_ns,0.041483
+lane_tile_vt,synth_cells,18142
+lane_tile_vt,timed_endpoints,14134
+lane_tile_vt,wire_length_um,129567
