@@ -9,8 +9,9 @@ include $(wildcard mk/*.mk)
 
 all: $(ALL_TARGETS)
 
-# independent levels and releases side by side, at most SIGNOFF_JOBS recipes at a time, each sign-off
-# run on SIGNOFF_CORES and each layout stage on its own pinned thread count
+# independent levels and releases side by side, at most SIGNOFF_JOBS recipes at a time, the tile's
+# sign-off runs and the DRC draws on SIGNOFF_CORES, the top's on TOP_SIGNOFF_CORES, and each layout
+# stage on its own pinned thread count
 SIGNOFF_JOBS ?= 3
 signoff:
 	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=target signoff-targets

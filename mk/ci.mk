@@ -2,6 +2,8 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+# the top's runs are the long pole of make signoff
+TOP_SIGNOFF_CORES ?= 6
 CI_OUT := build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 4
@@ -33,7 +35,7 @@ ci-early-top: top-ci
 
 # whole sign-off of the top, after the tile's own (tile-signoff), then the project's checks
 top-signoff: tile-signoff top
-	$(SIGNOFF) run signoff/bert_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/bert_top
+	$(SIGNOFF) run signoff/bert_top.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/bert_top
 
 signoff-checks: top-signoff
 	$(MAKE) checks

@@ -212,7 +212,7 @@ eco-tile-signoff: eco eco-views eco-equiv
 # the 1.0 top's sign-off run writes the database that this run's [frozen] start is
 eco-top-signoff: eco-tile-signoff eco-top top-signoff
 	@test -f build/signoff/bert_top/layout/final.odb || { echo "FAIL no sign-off run of the 1.0 top (make top-signoff)"; exit 2; }
-	$(SIGNOFF) run signoff/bert_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO_TOP_SIGNOFF_RUN)
+	$(SIGNOFF) run signoff/bert_top_eco.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO_TOP_SIGNOFF_RUN)
 
 # the project's own checks on the 1.1 layouts, netlists and patched RTL, in folders of their own;
 # the formal proofs and the settling runs cover units and a bridge that the change leaves alone
@@ -237,11 +237,13 @@ CLEAN_DIRS += build/checks_eco build/handoff_eco build/tile_model_eco
 # the top's deck on two further draws of its windows, on the 1.1 layout
 ECO_DRC_SEEDS := 2 3
 
-.PHONY: eco-top-drc-seeds
-eco-top-drc-seeds: eco-top-signoff
-	for seed in $(ECO_DRC_SEEDS); do \
-		$(SIGNOFF) run signoff/bert_top_eco.toml --only drc --seed $$seed -j $(SIGNOFF_CORES) --out build/signoff/bert_top_eco_drc_seed$$seed || exit 1; \
-	done
+ECO_DRC_SEED_TARGETS := $(addprefix eco-top-drc-seed,$(ECO_DRC_SEEDS))
+
+.PHONY: eco-top-drc-seeds $(ECO_DRC_SEED_TARGETS)
+eco-top-drc-seeds: $(ECO_DRC_SEED_TARGETS)
+
+$(ECO_DRC_SEED_TARGETS): eco-top-drc-seed%: eco-top-signoff
+	$(SIGNOFF) run signoff/bert_top_eco.toml --only drc --seed $* -j $(SIGNOFF_CORES) --out build/signoff/bert_top_eco_drc_seed$*
 
 SIGNOFF_TARGETS += eco-top-drc-seeds
 

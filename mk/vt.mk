@@ -218,7 +218,7 @@ vt-tile-signoff: vt-tile vt-views vt-equiv
 	$(SIGNOFF) run signoff/lane_tile_vt.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(VT_TILE_SIGNOFF_RUN)
 
 vt-top-signoff: vt-tile-signoff vt-top top-signoff
-	$(SIGNOFF) run signoff/bert_top_vt.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(VT_TOP_SIGNOFF_RUN)
+	$(SIGNOFF) run signoff/bert_top_vt.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(VT_TOP_SIGNOFF_RUN)
 
 # the project's own checks on the 1.2 layouts and netlists, against the 1.1 RTL, in folders of their own
 VT_CHECK_VARS = CHECK_DIR=build/checks_vt HANDOFF_DIR=build/handoff_vt CHECK_RTL_STEPS= \
