@@ -22,8 +22,10 @@ edge.
 The figures are those of release 1.2, the newest, from the `make signoff` of
 commit e13825f in a fresh clone with an empty build folder
 (`runs/13_release_1_2.rst`), which gave SIGNOFF PASS for all six
-configurations of the three releases; the commits after e13825f add
-`make vt-kept` and change only documents and records. The sign-off figures of
+configurations of the three releases. The commits after e13825f add
+`make vt-kept`, give the top's sign-off runs in `make signoff` six cores and
+the 1.1 top's two DRC draws targets of their own (commit aab3a29, which no
+`make signoff` has run yet), and change documents and records. The sign-off figures of
 every configuration are in `runs/signoff.csv`, which that run wrote. Release 1.0's own figures are in `runs/08_final_signoff.rst` and
 release 1.1's in `runs/12_release_1_1_signoff.rst`. The SRAM model is
 typical-only and derated by 10%, so figures that rest on it are estimates.
@@ -97,9 +99,9 @@ What is open or rests on an estimate:
 - `make signoff` of the three releases takes more than the 4.5 hours aimed
   at: the top's sign-off runs on four cores each are the long pole (1 h 50 min
   for 1.0, then 1 h 38 min for 1.1 and 1.2 side by side), and the 1.1 top's
-  two extra DRC draws follow its sign-off one after the other. Giving the
-  top's runs eight cores and the two draws their own targets is the next
-  attempt.
+  two extra DRC draws follow its sign-off one after the other. Commit aab3a29
+  gives the top's runs six cores and runs the two draws side by side; no
+  `make signoff` has measured it yet.
 - The top's setup margin is +104.5 ps in 1.1 and +104.6 ps in 1.2, against
   +108.9 ps in 1.0, on a tile scan output into a lockup latch, which has
   425 ps of time borrowing left.
