@@ -32,15 +32,17 @@ The figures of all six runs are in ``runs/signoff.csv``, which
 that of the ``make signoff`` of eadce4b.
 
 ``make signoff`` ran on the machine's 15 cores, three recipes at a time, each
-sign-off run on four cores and each layout stage on eight threads. It was
-still running at 14:27 UTC, 4 h 22 min after its start at 10:05 UTC, with the
-1.1 top's two extra DRC draws still to come, so it runs past the target of
-about 4.5 hours for the whole run (the ``make signoff``
-of eadce4b took 4 h 18 min for two releases, one step at a time). The top's
-sign-off runs are the long pole: on four cores each they took 1 h 50 min
-(1.0) and 1 h 38 min (1.1 and 1.2, side by side), against 51 min on eight
-cores alone in the run of eadce4b, and the 1.1 top's two extra DRC draws
-follow its sign-off one after the other.
+sign-off run on four cores and each layout stage on eight threads, from 10:05
+to 15:33 UTC: 5 h 28 min, past the target of about 4.5 hours for the whole
+run (the ``make signoff`` of eadce4b took 4 h 18 min for two releases, one
+step at a time). The top's sign-off runs are the long pole: on four cores
+each they took 1 h 50 min (1.0) and 1 h 38 min (1.1 and 1.2, side by side),
+against 51 min on eight cores alone in the run of eadce4b, and the 1.1 top's
+two extra DRC draws (both passed) took 35 and 40 minutes one after the other
+once its sign-off had passed. Commit aab3a29 gives the top's runs six cores
+and runs the two draws side by side; no ``make signoff`` has measured it yet.
+The release runs and the DRC draws of the 1.2 layouts below ran beside
+``make signoff`` and slowed it.
 
 Swaps
 -----
@@ -277,6 +279,60 @@ order, outline, and of M1 to M9 and V1 to V8, at both levels, with no
 resized 2,158 (tile, goal at most 2,158, the trial's count) and 330
 (top, at most 330).
 
+Own checks on the 1.2 layouts
+-----------------------------
+
+``make vt-checks`` and ``make vt-handoff-sims`` in this run (Project checks,
+section "Checks of release 1.2"), every one passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - footprint of every pair in use
+     - 141 pairs in the tile and 87 at the top pass; the planted pin move
+       fails, as it must (``make vt-pairs-fault``)
+   * - views against 1.1 (``reports/metal.rpt``)
+     - equal but for the flavour, as above; the 1.1 abstract against 1.0's
+       differs, as it must
+   * - leakage at SS (``make vt-leakage``)
+     - tile -38.1%, top's own cells -21.3%; 1.1 against itself fails, as it
+       must
+   * - equivalence of the 1.2 tile netlist with the 1.1 RTL
+       (``make vt-equiv``)
+     - both jobs equivalent, 163 of 163 compare points compared
+   * - layout targets, tile
+     - pass: utilization 67.6%, SLVT 5.2% (1,078 of 20,714 cells), 333 pins
+       on their edges, routed nets within M1 to M6
+   * - layout targets, top
+     - pass: SLVT 0.4% (72 of 19,158 cells), channels 9.77 um and empty,
+       1,703 pins on their edges, routed nets within M1 to M7
+   * - reset state
+     - pass on the 1.1 RTL and the 1.2 netlists: 44 control bits of the tile
+       and 36 of the top for 400 cycles
+   * - scan shift
+     - pass: 4 tile chains of up to 876 flops, 16 top chains of up to 2,115
+   * - flat slack
+     - pass in ``func``, ``bist`` and ``shift`` at SS and FF: worst setup
+       +38.7 ps (1.1: +38.3), worst hold +6.2 ps (1.1: +6.1); across the tile
+       boundary +101.4 ps setup (SS) and +22.6 ps hold (FF, ``shift``)
+   * - skew
+     - 25.2 ps in a tile, 36.7 ps tile to top (SS); tiles' mean offset
+       within +9.5 ps (SS) and +8.9 ps (FF), against 25 ps
+   * - tile model against flat timing
+     - within +1.02 ps (setup) and +1.54 ps (hold), against 25 and 8 ps
+   * - combined static drop at 1.25 times virus power
+     - 1.41% in the tiles and 1.62% at SRAM 1 (1.1: 1.42% and 1.63%),
+       against 3%
+   * - memory BIST on the routed netlists
+     - pass: 4 cases
+   * - scan length and stuck flop per chain on the routed netlists
+     - pass: 4 tile chains and 16 top chains
+
+The own checks of 1.0 and 1.1 passed in the same run with the figures of the
+``make signoff`` of eadce4b.
+
 The SLVT cells left
 -------------------
 
@@ -382,10 +438,21 @@ byte and failed on the abstract's implant obstructions and on the SPEF's
 cell names and date line, which follow the flavour by construction; it now
 compares everything else (``scripts/flow/metal_compare.py``).
 
+Further runs
+------------
+
+Beside ``make signoff``, in the same clone: ``signoff run --only drc`` on the
+1.2 tile with ``--seed 2`` and ``--seed 3`` passed
+(``build/signoff/lane_tile_vt_drc_seed2`` and ``seed3``), and on the 1.2 top
+with ``--seed 2`` passed (``build/signoff/bert_top_vt_drc_seed2``). The swaps
+change the cells' implant layers, which the deck's window sample may miss, so
+these draws add windows; every draw passed.
+
 Not run or not checked
 ----------------------
 
-- When this record was written, ``make signoff`` was still running the hand-off simulations of 1.2, the own checks of 1.1, the 1.1 top's extra DRC draws and the views.
-- The 1.2 layouts were not run through the DRC deck with other draws of windows: a run with ``--seed 2`` on the 1.2 tile was stopped to give the cores to ``make signoff``.
 - ``make ci`` was not run on these commits in this session.
-- No check compares the combined drop with 1.1's; the figures above were read from the two reports.
+- No check compares the combined drop with 1.1's; the figures above were read
+  from the two reports.
+- The review cases of the Design review, row E2, were worked on the first
+  trial, not on the layouts of e13825f.

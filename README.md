@@ -49,26 +49,25 @@ typical-only and derated by 10%, so figures that rest on it are estimates.
 | cells | about 23,000 a tile, 12,000 at the top | tile 18,142 synthesized, 20,714 placed; top 13,395 synthesized, 19,158 placed | sign-off `size` |
 | DRC, LVS | ASAP7: no class of error beyond a stock block's | pass at both levels | sign-off `drc`, `lvs` |
 | function | benches, coverage, mutants, equivalence | pass at both levels; mutants caught 29 of 30 at each level and 20 of 20 in control logic; the 1.2 tile netlist proved equal to the 1.1 RTL | sign-off `bench`, `coverage`, `mutants`, `equiv`, `rtl`; `make vt-equiv` |
-| scan, BIST, reset | every chain shifts; March C- at speed; no control output unknown after reset | scan: tile 4 chains of up to 876, top 16 chains of up to 2,115, on the routed netlists; reset: no control output unknown; the 1.2 BIST and scan hand-off simulations were still running when this was written | `make vt-checks`, `make vt-handoff-sims` |
+| scan, BIST, reset | every chain shifts; March C- at speed; no control output unknown after reset | tile 4 chains of up to 876 flops, top 16 chains of up to 2,115, each length and one stuck flop a chain found on the routed 1.2 netlists; memory BIST passes on them; no control output unknown after reset | `make vt-checks`, `make vt-handoff-sims` |
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off at both levels
-(`runs/08_final_signoff.rst`, `runs/12_release_1_1_signoff.rst`). Release 1.2
-has SIGNOFF PASS at both levels: in the `make signoff` of commit e13825f from
-an empty build folder, which builds and signs off all three releases, all six
-configurations passed (`lane_tile`, `bert_top`; `lane_tile_eco`,
-`bert_top_eco`; `lane_tile_vt`, `bert_top_vt`), and `signoff run --release`
-passed on both 1.2 configurations (29 and 31 checks, `record` and `lock` among
-them). That run was still going when this was written: the own checks of 1.0
-and 1.2 had passed, and the hand-off simulations of 1.2, the own checks of 1.1,
-the 1.1 top's two extra DRC draws and the views were still to come
-(`runs/13_release_1_2.rst`). It has already run past the target of about 4.5
-hours. No sign-off item is open, so the project has no `signoff/pending`. The
-sign-off `rtl` check leaves some of the tile's compare points to random cycles,
-and `make tile-equiv-routed`, `make eco-equiv` and `make vt-equiv` prove the
-routed netlists of the three releases equal to their RTL with every point
-compared (`doc/checks.rst`, "Equivalence of the routed tile").
+Releases 1.0, 1.1 and 1.2 are signed off at both levels. The `make signoff` of
+commit e13825f from an empty build folder, in one uninterrupted call (10:05 to
+15:33 UTC), gave SIGNOFF PASS for all six configurations (`lane_tile`,
+`bert_top`; `lane_tile_eco`, `bert_top_eco`; `lane_tile_vt`, `bert_top_vt`),
+every own check and hand-off simulation passed on each release's layouts, the
+1.1 top's deck passed with two more draws of windows, and the views of every
+release were written. `signoff run --release` passed on both 1.2 configurations
+on the same layouts (29 and 31 checks, `record` and `lock` among them), and the
+decks of the 1.2 layouts passed with more draws of windows
+(`runs/13_release_1_2.rst`). No sign-off item is open, so the project has no
+`signoff/pending`. The sign-off `rtl` check leaves some of the tile's compare
+points to random cycles, and `make tile-equiv-routed`, `make eco-equiv` and
+`make vt-equiv` prove the routed netlists of the three releases equal to their
+RTL with every point compared (`doc/checks.rst`, "Equivalence of the routed
+tile").
 
 What is open or rests on an estimate:
 
@@ -78,8 +77,8 @@ What is open or rests on an estimate:
 - The DRC deck runs on a sample of windows at each level (36 of the tile's 54,
   162 of the top's 810), and markers of the rules that stock blocks also break
   are not judged. The 1.0 tile and the 1.1 top also passed with two other
-  draws of windows (`--seed 2` and `--seed 3`); release 1.2 was not run with
-  other draws.
+  draws of windows (`--seed 2` and `--seed 3`), as did the 1.2 tile, and the
+  1.2 top with `--seed 2`.
 - Capture at `scan_clk` is not timed: the specification lists no capture
   mode and sign-off does not time one, the flow repairs its hold, and no test
   applies a capture pulse.
@@ -96,8 +95,8 @@ What is open or rests on an estimate:
   again (sign-off does), and its restore passes read at most 1,000 paths
   (Design review, row E2). The tile's views move by up to 0.7 ps against
   1.1's.
-- `make signoff` of the three releases takes more than the 4.5 hours aimed
-  at: the top's sign-off runs on four cores each are the long pole (1 h 50 min
+- `make signoff` of the three releases took 5 h 28 min, past the 4.5 hours
+  aimed at: the top's sign-off runs on four cores each are the long pole (1 h 50 min
   for 1.0, then 1 h 38 min for 1.1 and 1.2 side by side), and the 1.1 top's
   two extra DRC draws follow its sign-off one after the other. Commit aab3a29
   gives the top's runs six cores and runs the two draws side by side; no
