@@ -427,8 +427,9 @@ review of its cases found that the functional session had swapped 8 of the
 10 buffers on the worst path of the ``scan_en`` tree, which every sign-off
 mode holds constant: under the tile's flow constraints that path went from
 +79.9 to -57.2 ps, on 230 endpoints. Holding every untimed cell at its
-flavour cost a third of the saving (TT -33.7%, SS -31.7%, with 214 SLVT
-buffers kept), so the flow constraints, which time ``scan_en`` against
+flavour cost a third of the saving (-31.7% at SS, and about -33.7% at TT as
+estimated from the 1.1 run's leakage by instance, with 214 SLVT buffers
+kept), so the flow constraints, which time ``scan_en`` against
 376 ps, now judge those cells in a session of their own: 199 of the 232 swap
 and the tree keeps 42 ps. The same review found the gaps of the pair check
 and the wrong figure for the flops' clock pins (Design review, row E2).
