@@ -452,7 +452,9 @@ these draws add windows; every draw passed.
 Not run or not checked
 ----------------------
 
-- ``make ci`` was not run on these commits in this session.
+- ``.ci/run`` passed on commit 9cb30bc from a clean clone with an empty HOME
+  in 23.8 minutes with nothing else running; it was not run again on the
+  later record commits.
 - No check compares the combined drop with 1.1's; the figures above were read
   from the two reports.
 - The review cases of the Design review, row E2, were worked on the first

@@ -161,9 +161,9 @@ sign-off. `build/` is created by the flow and is never committed.
 | `make ir-images` | the committed drop maps, on one scale |
 | `make cases`, `make model-test` | regenerate `tests/cases/` from the model, and test the model |
 
-CI (`bash .ci/run`) passed on commit 6064ac6 from a clean clone with an empty
-HOME in 20.8 minutes with nothing else running on the machine, and on commit
-eadce4b in 29.0 minutes beside the routing and sign-off of `make signoff`.
+CI (`bash .ci/run`) passed on commit 9cb30bc from a clean clone with an empty
+HOME in 23.8 minutes with nothing else running on the machine (20.8 minutes
+on commit 6064ac6).
 
 ## Layout of the repository
 
