@@ -1,15 +1,16 @@
 # continuous integration and sign-off
 
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 4
+# three recipes at a time (SIGNOFF_JOBS) on five cores each fill the machine's fifteen
+SIGNOFF_CORES ?= 5
 # the top's runs are the long pole of make signoff
-TOP_SIGNOFF_CORES ?= 6
+TOP_SIGNOFF_CORES ?= 5
 CI_OUT := build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 4
 
 .PHONY: ci ci-function-tile ci-function-top ci-function-tile-eco ci-function-top-eco ci-early-tile ci-early-top \
-	top-signoff signoff-checks
+	top-signoff top-frozen-start signoff-checks
 
 ci: model-test model-test-eco formal sim-settling ci-function-tile ci-function-top ci-function-tile-eco ci-function-top-eco \
 	tile-ci ci-early-tile top-ci ci-early-top
@@ -37,6 +38,15 @@ ci-early-top: top-ci
 top-signoff: tile-signoff top
 	$(SIGNOFF) run signoff/bert_top.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/bert_top
 
+# the database that the 1.1 and 1.2 tops are frozen against: release 1.0's top as sign-off exports it,
+# written by a run of the placement check alone (seconds), so that those runs need not wait for the
+# whole 1.0 run; its final.odb was byte for byte that of the whole run of e13825f
+TOP_FROZEN_START := build/signoff/bert_top_start
+
+top-frozen-start: top
+	$(SIGNOFF) run signoff/bert_top.toml --only placement -j 1 --out $(TOP_FROZEN_START)
+	@test -f $(TOP_FROZEN_START)/layout/final.odb || { echo "FAIL no $(TOP_FROZEN_START)/layout/final.odb"; exit 2; }
+
 signoff-checks: top-signoff
 	$(MAKE) checks
 	$(MAKE) handoff-sims handoff-tile handoff-top
@@ -47,7 +57,7 @@ SIGNOFF_TARGETS += top-signoff signoff-checks
 RELEASE_OUT := build/release
 
 .PHONY: release
-release:
+release: top-frozen-start
 	$(SIGNOFF) run signoff/lane_tile.toml --release -j 8 --out $(RELEASE_OUT)/lane_tile
 	$(SIGNOFF) run signoff/bert_top.toml --release -j 8 --out $(RELEASE_OUT)/bert_top
 	$(SIGNOFF) run signoff/lane_tile_eco.toml --release -j 8 --out $(RELEASE_OUT)/lane_tile_eco

@@ -209,9 +209,8 @@ ECO_TOP_SIGNOFF_RUN := build/signoff/bert_top_eco
 eco-tile-signoff: eco eco-views eco-equiv
 	$(SIGNOFF) run signoff/lane_tile_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO_TILE_SIGNOFF_RUN)
 
-# the 1.0 top's sign-off run writes the database that this run's [frozen] start is
-eco-top-signoff: eco-tile-signoff eco-top top-signoff
-	@test -f build/signoff/bert_top/layout/final.odb || { echo "FAIL no sign-off run of the 1.0 top (make top-signoff)"; exit 2; }
+# [frozen] starts from release 1.0's top as sign-off exports it (top-frozen-start)
+eco-top-signoff: eco-tile-signoff eco-top top-frozen-start
 	$(SIGNOFF) run signoff/bert_top_eco.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO_TOP_SIGNOFF_RUN)
 
 # the project's own checks on the 1.1 layouts, netlists and patched RTL, in folders of their own;
@@ -242,7 +241,8 @@ ECO_DRC_SEED_TARGETS := $(addprefix eco-top-drc-seed,$(ECO_DRC_SEEDS))
 .PHONY: eco-top-drc-seeds $(ECO_DRC_SEED_TARGETS)
 eco-top-drc-seeds: $(ECO_DRC_SEED_TARGETS)
 
-$(ECO_DRC_SEED_TARGETS): eco-top-drc-seed%: eco-top-signoff
+# after the 1.0 top's run, so that they take no slot from the sign-off runs' chains
+$(ECO_DRC_SEED_TARGETS): eco-top-drc-seed%: eco-top top-signoff
 	$(SIGNOFF) run signoff/bert_top_eco.toml --only drc --seed $* -j $(SIGNOFF_CORES) --out build/signoff/bert_top_eco_drc_seed$*
 
 SIGNOFF_TARGETS += eco-top-drc-seeds

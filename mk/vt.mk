@@ -208,7 +208,7 @@ $(VT_LEAKAGE): $(VT_TOP)/final.def $(VT_VIEW_SPEF) scripts/checks/leakage.tcl sc
 .PHONY: vt-leakage
 vt-leakage: $(VT_LEAKAGE)
 
-# sign-off of release 1.2; the top's run needs the 1.0 top's run, whose database is its start
+# sign-off of release 1.2; [frozen] of the top starts from release 1.0's top as sign-off exports it
 VT_TILE_SIGNOFF_RUN := build/signoff/lane_tile_vt
 VT_TOP_SIGNOFF_RUN := build/signoff/bert_top_vt
 
@@ -217,7 +217,7 @@ VT_TOP_SIGNOFF_RUN := build/signoff/bert_top_vt
 vt-tile-signoff: vt-tile vt-views vt-equiv
 	$(SIGNOFF) run signoff/lane_tile_vt.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(VT_TILE_SIGNOFF_RUN)
 
-vt-top-signoff: vt-tile-signoff vt-top top-signoff
+vt-top-signoff: vt-tile-signoff vt-top top-frozen-start
 	$(SIGNOFF) run signoff/bert_top_vt.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(VT_TOP_SIGNOFF_RUN)
 
 # the project's own checks on the 1.2 layouts and netlists, against the 1.1 RTL, in folders of their own

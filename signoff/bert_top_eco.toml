@@ -18,10 +18,11 @@ lib = { slow = "$tile_views/lane_tile_ss.lib", typical = "$tile_views/lane_tile_
 report = "build/signoff/lane_tile_eco/report.json"
 
 # the top of release 1.0 takes the changed tile as it is: its own layout, netlist and tree stay
-# the start is release 1.0's database as its sign-off run wrote it: the top's DEF is copied
-# unchanged, and a start DEF equal to it is refused as the final layout itself
+# the start is release 1.0's database as sign-off exports it (make top-frozen-start, a run of the
+# placement check alone): the top's DEF is copied unchanged, and a start DEF equal to it is refused
+# as the final layout itself
 [frozen]
-start = "build/signoff/bert_top/layout/final.odb"
+start = "build/signoff/bert_top_start/layout/final.odb"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "release 1.1 changes the lane tile alone, whose ports and abstract stay, so the top's layout of release 1.0 is kept unchanged"

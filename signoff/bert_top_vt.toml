@@ -18,10 +18,11 @@ lib = { slow = "$tile_views/lane_tile_ss.lib", typical = "$tile_views/lane_tile_
 report = "build/signoff/lane_tile_vt/report.json"
 
 # the top of release 1.1 is release 1.0's own layout, unchanged (the 1.1 sign-off froze its netlist and
-# every layer), so the start is release 1.0's database as its sign-off run wrote it; only the
-# flavour of the top's own cells changes, so the netlist and the base layers are not kept
+# every layer), so the start is release 1.0's database as sign-off exports it (make top-frozen-start,
+# a run of the placement check alone); only the flavour of the top's own cells changes, so the
+# netlist and the base layers are not kept
 [frozen]
-start = "build/signoff/bert_top/layout/final.odb"
+start = "build/signoff/bert_top_start/layout/final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "release 1.2 is a leakage recovery on the signed-off 1.1 top: a cell may take another flavour of its master, of the same footprint, and nothing else changes"
