@@ -501,4 +501,6 @@ The hand-off set of release 1.2 (``make views``) is in ``build/views_1.2``: the
 1.2 tile's carved LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and an SDC
 for each mode, and the top's 1.2 database, DEF, netlist and GDS with the 1.0
 top's SPEF and SDCs. The figures of its sign-off runs and the runs that led
-there are in ``runs/13_release_1_2.rst``.
+there are in ``runs/13_release_1_2.rst``; the ``make signoff`` of commit
+ff7cfb8, which built and signed off the three releases in 2 h 34 min with the
+same figures, is in ``runs/14_make_signoff_schedule.rst``.

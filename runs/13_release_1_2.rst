@@ -39,10 +39,10 @@ step at a time). The top's sign-off runs are the long pole: on four cores
 each they took 1 h 50 min (1.0) and 1 h 38 min (1.1 and 1.2, side by side),
 against 51 min on eight cores alone in the run of eadce4b, and the 1.1 top's
 two extra DRC draws (both passed) took 35 and 40 minutes one after the other
-once its sign-off had passed. Commit aab3a29 gives the top's runs six cores
-and runs the two draws side by side; no ``make signoff`` has measured it yet.
-The release runs and the DRC draws of the 1.2 layouts below ran beside
-``make signoff`` and slowed it.
+once its sign-off had passed. The release runs and the DRC draws of the 1.2
+layouts below ran beside ``make signoff`` and slowed it. Commit ff7cfb8 then
+let each top run follow its own tile's run, and its ``make signoff`` took
+2 h 34 min with the same figures (``14_make_signoff_schedule.rst``).
 
 Swaps
 -----

@@ -321,3 +321,43 @@ sign-off runs. Area is the standard-cell area of the level.
      - 0
      - 2,916
      - ``13_release_1_2.rst``
+   * - ``make signoff`` of ff7cfb8, all three releases (six configurations, figures equal to e13825f's), 2 h 34 min
+     - both
+     - sign-off, SIGNOFF PASS
+     - +42.4, +108.9, +41.1, +104.5, +41.5, +104.6
+     - 0
+     - +5.9, +8.6, +6.1, +8.6, +6.2, +11.2
+     - 0
+     - 0
+     - 
+     - ``14_make_signoff_schedule.rst``
+   * - ``signoff run --release`` on the 1.2 layouts of ff7cfb8
+     - tile
+     - release bars, SIGNOFF PASS
+     - +41.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,101
+     - ``14_make_signoff_schedule.rst``
+   * - ``signoff run --release`` on the 1.2 layouts of ff7cfb8
+     - top
+     - release bars, SIGNOFF PASS
+     - +104.6
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 2,916
+     - ``14_make_signoff_schedule.rst``
+   * - ``signoff run --release`` on the 1.1 layouts of ff7cfb8 (its ``[frozen]`` start moved)
+     - top
+     - release bars, SIGNOFF PASS
+     - +104.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 2,916
+     - ``14_make_signoff_schedule.rst``

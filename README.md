@@ -20,14 +20,14 @@ edge.
 ## Targets and results
 
 The figures are those of release 1.2, the newest, from the `make signoff` of
-commit e13825f in a fresh clone with an empty build folder
-(`runs/13_release_1_2.rst`), which gave SIGNOFF PASS for all six
-configurations of the three releases. The commits after e13825f add
-`make vt-kept`, give the top's sign-off runs in `make signoff` six cores and
-the 1.1 top's two DRC draws targets of their own (commit aab3a29, which no
-`make signoff` has run yet), and change documents and records. The sign-off figures of
-every configuration are in `runs/signoff.csv`, which that run wrote. Release 1.0's own figures are in `runs/08_final_signoff.rst` and
-release 1.1's in `runs/12_release_1_1_signoff.rst`. The SRAM model is
+commit ff7cfb8 in a fresh clone with an empty build folder
+(`runs/14_make_signoff_schedule.rst`), which gave SIGNOFF PASS for all six
+configurations of the three releases; every figure equals that of the
+`make signoff` of e13825f (`runs/13_release_1_2.rst`), whose record holds the
+detail. The commits after ff7cfb8 change documents and records only. The
+sign-off figures of every configuration are in `runs/signoff.csv`, which
+those runs wrote. Release 1.0's own figures are in `runs/08_final_signoff.rst`
+and release 1.1's in `runs/12_release_1_1_signoff.rst`. The SRAM model is
 typical-only and derated by 10%, so figures that rest on it are estimates.
 
 | target | specification | release 1.2 | source |
@@ -54,20 +54,20 @@ typical-only and derated by 10%, so figures that rest on it are estimates.
 ## Status
 
 Releases 1.0, 1.1 and 1.2 are signed off at both levels. The `make signoff` of
-commit e13825f from an empty build folder, in one uninterrupted call (10:05 to
-15:33 UTC), gave SIGNOFF PASS for all six configurations (`lane_tile`,
-`bert_top`; `lane_tile_eco`, `bert_top_eco`; `lane_tile_vt`, `bert_top_vt`),
-every own check and hand-off simulation passed on each release's layouts, the
-1.1 top's deck passed with two more draws of windows, and the views of every
-release were written. `signoff run --release` passed on both 1.2 configurations
-on the same layouts (29 and 31 checks, `record` and `lock` among them), and the
-decks of the 1.2 layouts passed with more draws of windows
-(`runs/13_release_1_2.rst`). No sign-off item is open, so the project has no
-`signoff/pending`. The sign-off `rtl` check leaves some of the tile's compare
-points to random cycles, and `make tile-equiv-routed`, `make eco-equiv` and
-`make vt-equiv` prove the routed netlists of the three releases equal to their
-RTL with every point compared (`doc/checks.rst`, "Equivalence of the routed
-tile").
+commit ff7cfb8 from an empty build folder, in one uninterrupted call with
+nothing else running, took 2 h 34 min (17:06 to 19:40 UTC) and gave SIGNOFF
+PASS for all six configurations (`lane_tile`, `bert_top`; `lane_tile_eco`,
+`bert_top_eco`; `lane_tile_vt`, `bert_top_vt`); every own check and hand-off
+simulation passed on each release's layouts, the 1.1 top's deck passed with
+two more draws of windows, and the views of every release were written.
+`signoff run --release` then passed on both 1.2 configurations on the same
+layouts (29 and 31 checks, `record` and `lock` among them), as it had at e13825f, and the decks of the 1.2
+layouts passed with more draws of windows at e13825f (`runs/13_release_1_2.rst`).
+No sign-off item is open, so the project has no `signoff/pending`. The
+sign-off `rtl` check leaves some of the tile's compare points to random
+cycles, and `make tile-equiv-routed`, `make eco-equiv` and `make vt-equiv`
+prove the routed netlists of the three releases equal to their RTL with every
+point compared (`doc/checks.rst`, "Equivalence of the routed tile").
 
 What is open or rests on an estimate:
 
@@ -95,12 +95,6 @@ What is open or rests on an estimate:
   again (sign-off does), and its restore passes read at most 1,000 paths
   (Design review, row E2). The tile's views move by up to 0.7 ps against
   1.1's.
-- `make signoff` of the three releases took 5 h 28 min, past the 4.5 hours
-  aimed at: the top's sign-off runs on four cores each are the long pole (1 h 50 min
-  for 1.0, then 1 h 38 min for 1.1 and 1.2 side by side), and the 1.1 top's
-  two extra DRC draws follow its sign-off one after the other. Commit aab3a29
-  gives the top's runs six cores and runs the two draws side by side; no
-  `make signoff` has measured it yet.
 - The top's setup margin is +104.5 ps in 1.1 and +104.6 ps in 1.2, against
   +108.9 ps in 1.0, on a tile scan output into a lockup latch, which has
   425 ps of time borrowing left.
@@ -143,7 +137,7 @@ sign-off. `build/` is created by the flow and is never committed.
 | `make ci` | model tests of both releases, counter proofs, settling sweeps, sign-off's function checks (lock, design, bench, coverage, mutants) at both levels of both releases, both flows through global placement with their checks, equivalence of the placed tile with the RTL, and `signoff run --early` on both levels |
 | `make tile`, `make tile-views` | the tile from RTL to GDS, and its LEF and Liberty (SS, TT, FF) |
 | `make top` | the top from RTL to GDS, with the tile's views and layout |
-| `make signoff` | every release from a clean checkout: release 1.0 to GDS, the 1.1 change order and the 1.2 threshold recovery, `signoff run --record` on all six configurations, the equivalence proofs, the project's own checks and hand-off simulations on each release's layouts, the top's deck on the 1.1 layout with two more draws, and the views of every release; independent levels and releases run side by side (three recipes at a time, each sign-off run on four cores) |
+| `make signoff` | every release from a clean checkout: release 1.0 to GDS, the 1.1 change order and the 1.2 threshold recovery, `signoff run --record` on all six configurations, the equivalence proofs, the project's own checks and hand-off simulations on each release's layouts, the top's deck on the 1.1 layout with two more draws, and the views of every release; independent levels and releases run side by side (three recipes at a time, each sign-off run on five cores; the 1.1 and 1.2 tops' runs follow their own tile's run, from the 1.0 top's database that `make top-frozen-start` exports); 2 h 34 min on this machine |
 | `make views` | the hand-off views of release 1.0 under `build/views`, of 1.1 under `build/views_1.1` and of 1.2 under `build/views_1.2` |
 | `make release` | `signoff run --release` on the six configurations |
 | `make eco-src`, `make eco` | the patched sources under `build/eco/src`, and the 1.1 tile from the routed 1.0 tile |
