@@ -12,8 +12,10 @@ CI_CORES ?= 4
 .PHONY: ci ci-function-tile ci-function-top ci-function-tile-eco ci-function-top-eco ci-early-tile ci-early-top \
 	top-signoff top-frozen-start signoff-checks
 
-ci: model-test model-test-eco formal sim-settling ci-function-tile ci-function-top ci-function-tile-eco ci-function-top-eco \
-	tile-ci ci-early-tile top-ci ci-early-top
+# the longest chains first, so that they take the first slots: the top's function checks of both
+# releases (about 20 minutes each), then the tile's flow to its views and the top's placement
+ci: ci-function-top ci-function-top-eco ci-early-top ci-function-tile ci-function-tile-eco tile-ci ci-early-tile top-ci \
+	model-test model-test-eco formal sim-settling
 
 ci-function-tile:
 	$(SIGNOFF) run signoff/lane_tile.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_OUT)/function_tile
