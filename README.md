@@ -134,7 +134,7 @@ sign-off. `build/` is created by the flow and is never committed.
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | model tests of both releases, counter proofs, settling sweeps, sign-off's function checks (lock, design, bench, coverage, mutants) at both levels of both releases, both flows through global placement with their checks, equivalence of the placed tile with the RTL, and `signoff run --early` on both levels |
+| `make ci` | model tests of both releases, counter proofs, settling sweeps, sign-off's function checks (lock, design, bench, coverage, mutants) at both levels of both releases, the tile's flow to its routed views (which the top's flow reads) and the top's through global placement, with their checks, equivalence of the placed tile with the RTL, and `signoff run --early` on both levels |
 | `make tile`, `make tile-views` | the tile from RTL to GDS, and its LEF and Liberty (SS, TT, FF) |
 | `make top` | the top from RTL to GDS, with the tile's views and layout |
 | `make signoff` | every release from a clean checkout: release 1.0 to GDS, the 1.1 change order and the 1.2 threshold recovery, `signoff run --record` on all six configurations, the equivalence proofs, the project's own checks and hand-off simulations on each release's layouts, the top's deck on the 1.1 layout with two more draws, and the views of every release; independent levels and releases run side by side (three recipes at a time, each sign-off run on five cores; the 1.1 and 1.2 tops' runs follow their own tile's run, from the 1.0 top's database that `make top-frozen-start` exports); 2 h 34 min on this machine |
@@ -155,9 +155,11 @@ sign-off. `build/` is created by the flow and is never committed.
 | `make ir-images` | the committed drop maps, on one scale |
 | `make cases`, `make model-test` | regenerate `tests/cases/` from the model, and test the model |
 
-CI (`bash .ci/run`) passed on commit 9cb30bc from a clean clone with an empty
-HOME in 23.8 minutes with nothing else running on the machine (20.8 minutes
-on commit 6064ac6).
+CI (`bash .ci/run`) passed on commit bebdbf5 from a clean clone with an empty
+HOME in 19.7 minutes (1,181 s) with nothing else running on the machine; it
+took 23.8 minutes on commit 9cb30bc, before the `ci` target started its
+longest chains (the top's function checks of both releases, and the tile's
+flow that the top's placement needs) first.
 
 ## Layout of the repository
 
