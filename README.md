@@ -24,7 +24,8 @@ commit ff7cfb8 in a fresh clone with an empty build folder
 (`runs/14_make_signoff_schedule.rst`), which gave SIGNOFF PASS for all six
 configurations of the three releases; every figure equals that of the
 `make signoff` of e13825f (`runs/13_release_1_2.rst`), whose record holds the
-detail. The commits after ff7cfb8 change documents and records only. The
+detail. The commits after ff7cfb8 change documents and records, and the
+order of the `ci` target's jobs (bebdbf5), which `make signoff` does not run. The
 sign-off figures of every configuration are in `runs/signoff.csv`, which
 those runs wrote. Release 1.0's own figures are in `runs/08_final_signoff.rst`
 and release 1.1's in `runs/12_release_1_1_signoff.rst`. The SRAM model is
