@@ -32,6 +32,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
+# capture cycles on the test clock, in the configurations that time a capture mode
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+optional = true
+
 [[timing.port]]
 name = "adc_*"
 modes = ["func", "bist"]

@@ -21,6 +21,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
+# capture cycles on the test clock, in the configurations that time a capture mode
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+optional = true
+
 # 32 UI per cycle, 34 Gb/s per lane
 [[goal]]
 figure = "bench_ui_per_cycle"
