@@ -70,7 +70,7 @@ Clocks
    * - ``scan_clk``
      - ``scan_clk``
      - 10 ns
-     - every flop in shift mode
+     - every flop in ``shift`` and ``capture`` modes
 
 Every clock has a setup uncertainty of 28 ps and a hold uncertainty of 8 ps.
 Timing uses 5% OCV derates, early and late, on cells and nets at every corner,
@@ -81,7 +81,9 @@ The two functional clocks meet only in the bridge and in the reset
 synchronizers. Each crossing path is bounded to 941 ps with its clock latency
 ignored, and is excluded from hold checks. The bound keeps the launch of the
 qualified data ahead of its toggle, and hold does not apply because the data
-are held stable for the whole handshake.
+are held stable for the whole handshake. In ``capture`` mode both trees carry
+``scan_clk``, so these paths belong to one clock and are timed for setup and
+hold like any other path.
 
 Modes
 -----
@@ -109,13 +111,26 @@ Modes
      - 1
      - any
      - tile and top
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - tile and top
 
 ``test_mode`` and ``mbist_mode`` are static. They are changed only while both
 resets are asserted. In ``shift`` mode a clock mux at the root of each of the
 top's trees selects ``scan_clk``, so one test clock reaches every flop, and the
-tile's ``core_clk`` port carries ``scan_clk``. Capture cycles (``test_mode`` 1,
-``scan_en`` 0) also run on ``scan_clk`` at 10 ns, through the same trees as in
-``func``, and are covered by the ``func`` timing at 941 ps.
+tile's ``core_clk`` port carries ``scan_clk``. A capture cycle (``test_mode``
+1, ``scan_en`` 0) runs on the same test clock. Its paths are not all covered by
+``func``, because the APB and core trees then share one clock, and the
+crossings between them, which ``func`` bounds without a hold check, become
+ordinary paths between trees of different insertion delay. The ``capture``
+mode therefore times every path of ``scan_clk`` at both levels, the crossings
+included, with every port budgeted against ``scan_clk`` as in ``shift``. It
+also leaves ``scan_en`` free as an input at 40% of the period, so the cycle
+from the last shift edge to the capture edge times the fall of ``scan_en``
+into every scan flop and clock-gate test enable. Flat timing across the
+hierarchy covers the same mode.
 
 The constraints of the layout flow leave ``scan_en`` free, so that timing repair
 sees shift and functional paths together. Only the sign-off ``shift`` mode
@@ -797,6 +812,42 @@ between the top and a tile and between two tiles. No chain ends on the first
 stage of a synchronizer, and the reset synchronizers are left out of the
 chains.
 
+Capture
+~~~~~~~
+
+A capture loads every chain, holds the inputs, lowers ``scan_en`` after the
+last shift edge, gives one ``scan_clk`` edge and raises ``scan_en`` again to
+unload. The resets are held released and ``mbist_mode`` is 0. The sources
+outside the chains behave as follows in the capture cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - value at the capture edge
+   * - SRAM read data
+     - the word read at the last shift edge if the SRAM was enabled there,
+       else the word of an earlier read, since its controls come from scan
+       flops that change on every shift edge
+   * - reset synchronizers
+     - 1, since both resets are released and every shift edge clocks a 1 in
+   * - the top's reset registers (``core_reset_n``, ``tile_reset_n``)
+     - the loaded value, which drives the top's own reset and each tile's
+       ``rst_n`` in the capture cycle, and they capture 1 from the
+       synchronizers
+   * - clock-gate latches
+     - the functional enable of the loaded state, latched while ``scan_clk``
+       is low with ``scan_en`` already 0
+   * - lockup latches
+     - no effect, since they lie only on scan paths
+   * - primary inputs
+     - held by the tester through the cycle, with ``test_mode`` 1, ``scan_en`` 0
+       and ``mbist_mode`` 0
+
+No ATPG pattern set, stuck-at coverage figure or at-speed logic test exists
+for this design, since it has no on-chip clock control. The capture
+simulation in Verification below checks the captured state against the RTL.
+
 Verification
 ------------
 
@@ -808,7 +859,8 @@ manual. The workload run of each level is the power virus and prints the
 throughput from the accepted-UI counters.
 
 The project's own scripts cover what the sign-off command does not measure:
-scan shift through every chain on the final netlists, a four-state simulation
+scan shift through every chain on the final netlists, a scan capture checked
+against the RTL on the final netlists, a four-state simulation
 in which no control output is unknown after reset, flat timing across the
 hierarchy in every mode at SS and FF with the tile-to-top offset, the BIST run
 on the final netlist, utilization, clock skew, the SLVT share, pin sides,
