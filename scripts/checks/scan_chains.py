@@ -77,7 +77,10 @@ def trace(netlist, module, tile_chains):
     widths, directions, instances, assigns = read_module(netlist, module)
     sinks = defaultdict(list)
     drivers = {}
+    own_flips = {}
     for cell, instance, connections in instances:
+        if SCAN_FLOP.match(cell):
+            own_flips[instance] = 1 if "QN" in connections else 0
         expanded = {}
         for pin, net in connections.items():
             nets = bits(net, widths)
@@ -101,7 +104,7 @@ def trace(netlist, module, tile_chains):
     for index in range(count):
         start = f"scan_in[{index}]" if "scan_in" in widths else "scan_in"
         finish = f"scan_out[{index}]" if "scan_out" in widths else "scan_out"
-        chains.append(follow(start, finish, sinks, tile_chains))
+        chains.append(follow(start, finish, sinks, tile_chains, own_flips))
     return chains
 
 
@@ -111,8 +114,9 @@ def is_output(cell, pin, tile_chains):
     return pin in ("Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L")
 
 
-def follow(start, finish, sinks, tile_chains):
+def follow(start, finish, sinks, tile_chains, own_flips):
     net, length, inversions, latches, tiles = start, 0, 0, 0, []
+    elements = []
     seen = set()
     while net != finish:
         if net in seen:
@@ -122,6 +126,11 @@ def follow(start, finish, sinks, tile_chains):
         if step is None:
             raise CannotTrace(f"{start} ends at {net} after {length} flops, short of {finish}")
         kind, name, out_net, flips = step
+        # inversions from scan_in up to the element's scan input
+        if kind == "flop":
+            elements.append(("flop", name, (inversions + flips - own_flips.get(name, 0)) % 2))
+        elif kind == "tile":
+            elements.append(("tile", name, (inversions + flips) % 2))
         inversions += flips
         if kind == "flop":
             length += 1
@@ -134,7 +143,55 @@ def follow(start, finish, sinks, tile_chains):
             tiles.append(f"{name[1]}/scan_in[{name[2]}]")
         net = out_net
     return {"start": start, "end": finish, "length": length, "inversions": inversions % 2,
-            "lockup_latches": latches, "tile_segments": tiles}
+            "lockup_latches": latches, "tile_segments": tiles, "elements": elements}
+
+
+def register_name(instance):
+    """The RTL register bit that a flop instance was synthesized from."""
+    name = clean(instance)
+    if "$" not in name:
+        raise CannotTrace(f"flop {name} carries no register name")
+    return name[:name.index("$")]
+
+
+def read_map(path):
+    """Chain flops of an earlier --map output, by chain, in shift order."""
+    chains = defaultdict(list)
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5:
+                raise CannotTrace(f"{path}:{number}: expected 5 fields, found {len(fields)}")
+            chain, position, inversion, instance, register = fields
+            chains[int(chain)].append((int(position), int(inversion), instance, register))
+    return {chain: [entry[1:] for entry in sorted(flops)] for chain, flops in chains.items()}
+
+
+def chain_map(chains, tile_chains, tile_maps):
+    """Every chain flop as (chain, position, inversion to scan_out, instance path, register bit)."""
+    rows = []
+    for index, chain in enumerate(chains):
+        flops = []
+        for kind, name, before in chain["elements"]:
+            if kind == "flop":
+                flops.append((before, clean(name), register_name(name)))
+                continue
+            cell, instance, tile_chain = name
+            if cell not in tile_maps:
+                raise CannotTrace(f"no --tile-map for {cell}, needed for its flops in chain {index}")
+            segment = tile_maps[cell].get(tile_chain, [])
+            if len(segment) != tile_chains[cell][tile_chain]["length"]:
+                raise CannotTrace(f"{cell} chain {tile_chain}: map has {len(segment)} flops, "
+                                  f"traced {tile_chains[cell][tile_chain]['length']}")
+            through = tile_chains[cell][tile_chain]["inversions"]
+            for inversion, flop, register in segment:
+                flops.append(((before + through + inversion) % 2, clean(instance) + "/" + flop,
+                              clean(instance) + "." + register))
+        for position, (before, instance, register) in enumerate(flops, 1):
+            rows.append((index, position, (chain["inversions"] + before) % 2, instance, register))
+    return rows
 
 
 def next_element(net, finish, sinks, tile_chains):
@@ -179,6 +236,9 @@ def main():
     parser.add_argument("--json", help="write the chains here")
     parser.add_argument("--mem", help="write length and inversion per chain for the scan bench")
     parser.add_argument("--chains", type=int, help="number of chains expected")
+    parser.add_argument("--map", help="write every chain flop with its position, inversion to scan_out and register")
+    parser.add_argument("--tile-map", action="append", default=[], metavar="MODULE=MAP",
+                        help="flops of a hardened block's chains, from an earlier --map of this script")
     arguments = parser.parse_args()
 
     tile_chains = {}
@@ -187,9 +247,16 @@ def main():
         tile_chains[name] = json.load(open(path))["chains"]
     try:
         chains = trace(arguments.netlist, arguments.module, tile_chains)
-    except (CannotTrace, OSError, KeyError) as error:
+        tile_maps = {}
+        for entry in arguments.tile_map:
+            name, path = entry.split("=", 1)
+            tile_maps[name] = read_map(path)
+        rows = chain_map(chains, tile_chains, tile_maps) if arguments.map else []
+    except (CannotTrace, OSError, KeyError, ValueError) as error:
         print(f"FAIL cannot trace: {error}")
         return 2
+    for chain in chains:
+        del chain["elements"]
 
     for chain in chains:
         segments = f", through {len(chain['tile_segments'])} tile chains" if chain["tile_segments"] else ""
@@ -203,6 +270,12 @@ def main():
         with open(arguments.mem, "w") as stream:
             for chain in chains:
                 stream.write(f"{chain['length']:08x}\n{chain['inversions']:08x}\n")
+    if arguments.map:
+        with open(arguments.map, "w") as stream:
+            stream.write("# chain\tposition\tinversion\tinstance\tregister\n")
+            for row in rows:
+                stream.write("\t".join(str(field) for field in row) + "\n")
+        print(f"chain map: {len(rows)} flops in {arguments.map}")
     if arguments.chains and len(chains) != arguments.chains:
         print(f"FAIL {len(chains)} chains, expected {arguments.chains}")
         return 1
