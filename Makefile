@@ -5,7 +5,9 @@ SHELL := /bin/bash
 .PHONY: all signoff signoff-targets views clean FORCE
 
 include $(wildcard tools/*.mk)
-include $(wildcard mk/*.mk)
+# release 1.3 takes its file lists from the releases before it, so it comes last
+include $(filter-out mk/capture.mk,$(wildcard mk/*.mk))
+include mk/capture.mk
 
 all: $(ALL_TARGETS)
 

@@ -89,11 +89,12 @@ TILE_MODEL_SCRATCH ?= build/tile_model
 TILE_MODEL_PATHS ?= 50
 TILE_MODEL_SETUP_BOUND ?= 25
 TILE_MODEL_HOLD_BOUND ?= 8
+TILE_MODEL_MODES ?= $(FLAT_MODES)
 
 check-tile-model:
 	@rm -rf $(TILE_MODEL_DIR)
 	@status=0; \
-	for mode in $(FLAT_MODES); do \
+	for mode in $(TILE_MODEL_MODES); do \
 		for corner in $(FLAT_CORNERS); do \
 			out=$(TILE_MODEL_DIR)/$${mode}_$${corner}; \
 			mkdir -p $$out; \

@@ -59,10 +59,12 @@ SIGNOFF_TARGETS += top-signoff signoff-checks
 RELEASE_OUT := build/release
 
 .PHONY: release
-release: top-frozen-start
+release: top-frozen-start scan-tile-frozen-start scan-top-frozen-start
 	$(SIGNOFF) run signoff/lane_tile.toml --release -j 8 --out $(RELEASE_OUT)/lane_tile
 	$(SIGNOFF) run signoff/bert_top.toml --release -j 8 --out $(RELEASE_OUT)/bert_top
 	$(SIGNOFF) run signoff/lane_tile_eco.toml --release -j 8 --out $(RELEASE_OUT)/lane_tile_eco
 	$(SIGNOFF) run signoff/bert_top_eco.toml --release -j 8 --out $(RELEASE_OUT)/bert_top_eco
 	$(SIGNOFF) run signoff/lane_tile_vt.toml --release -j 8 --out $(RELEASE_OUT)/lane_tile_vt
 	$(SIGNOFF) run signoff/bert_top_vt.toml --release -j 8 --out $(RELEASE_OUT)/bert_top_vt
+	$(SIGNOFF) run signoff/lane_tile_scan.toml --release -j 8 --out $(RELEASE_OUT)/lane_tile_scan
+	$(SIGNOFF) run signoff/bert_top_scan.toml --release -j 8 --out $(RELEASE_OUT)/bert_top_scan

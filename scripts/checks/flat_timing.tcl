@@ -153,5 +153,69 @@ foreach {delay name} {max setup min hold} {
 
 if {[catch {source [file dirname [info script]]/clock_skew.tcl} message]} { give_up "clock arrivals: $message" }
 
+# capture mode times scan_en and the crossings of the functional domains as paths of the test clock
+if {$mode eq "capture"} {
+    foreach {delay name} {max setup min hold} {
+        set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1]
+        if {[llength $paths] == 0} { give_up "no $name path from scan_en" }
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        result [format "%s %s scan_en %s: worst %.1f ps at %s" $mode $corner $name $slack \
+            [get_full_name [get_property $path endpoint]]] [expr {$slack >= 0}]
+    }
+
+    # the clock root of a pin, through buffers, inverters and clock gates
+    proc clock_root {pin} {
+        while {1} {
+            set net [get_nets -of_objects $pin]
+            if {$net eq ""} { return "" }
+            if {[info exists ::root_of([get_full_name $net])]} { return $::root_of([get_full_name $net]) }
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {$driver eq ""} { return "" }
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {[regexp {^(BUF|INV|HB|CKBUF|CKINV)} $master]} {
+                set pin [get_pins [get_full_name $cell]/A]
+            } elseif {[string match ICG* $master]} {
+                set pin [get_pins [get_full_name $cell]/CLK]
+            } else {
+                set ::root_of([get_full_name $net]) [get_full_name $cell]
+                return [get_full_name $cell]
+            }
+        }
+    }
+    set apb_clock_pins {}
+    set apb_data_pins {}
+    set core_clock_pins {}
+    set core_data_pins {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        if {[inside_tile $name] ne ""} continue
+        set cell [get_cells -of_objects $pin]
+        if {[string match fakeram* [get_property $cell ref_name]]} continue
+        set root [clock_root $pin]
+        set data [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {$root eq "u_apb_clock_mux.u_mux"} {
+            lappend apb_clock_pins $pin
+            lappend apb_data_pins {*}$data
+        } elseif {$root eq "u_core_clock_mux.u_mux"} {
+            lappend core_clock_pins $pin
+            lappend core_data_pins {*}$data
+        }
+    }
+    puts $summary "$mode $corner crossings: [llength $apb_clock_pins] top registers on the apb tree, [llength $core_clock_pins] on the core tree"
+    if {[llength $apb_clock_pins] == 0 || [llength $core_clock_pins] == 0} { give_up "no registers found on the apb or core tree" }
+    foreach {from to label} [list $apb_clock_pins $core_data_pins "apb to core" $core_clock_pins $apb_data_pins "core to apb"] {
+        foreach {delay name} {max setup min hold} {
+            set paths [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 1]
+            if {[llength $paths] == 0} { give_up "no $name path $label" }
+            set path [lindex $paths 0]
+            set slack [get_property $path slack]
+            result [format "%s %s %s %s: worst %.1f ps at %s" $mode $corner $label $name $slack \
+                [get_full_name [get_property $path endpoint]]] [expr {$slack >= 0}]
+        }
+    }
+}
+
 close $summary
 exit $::failed
