@@ -56,7 +56,7 @@ check whose inputs exist and names the ones it left out.
      - top
      - ``check-layout-top``
    * - flat slack
-     - worst and total setup and hold slack of both levels together, and the worst paths through the tile boundary, in ``func``, ``bist`` and ``shift`` at SS and FF
+     - worst and total setup and hold slack of both levels together, and the worst paths through the tile boundary, in ``func``, ``bist`` and ``shift`` at SS and FF, and from release 1.3 in ``capture``, with ``scan_en`` and the domain crossings
      - no negative slack
      - clocks, modes
      - ``check-flat-timing``
@@ -80,6 +80,11 @@ check whose inputs exist and names the ones it left out.
      - every bit, 4 chains in the tile, 16 at the top
      - scan
      - ``check-scan``
+   * - scan capture
+     - one capture edge on the final netlists, every unloaded bit against one clock edge of the 1.1 RTL from the same state and inputs
+     - no differing bit; masked bits only behind an unknown SRAM read
+     - scan, capture
+     - ``sim-capture-netlist``
    * - reset state
      - control outputs for 400 cycles after both resets at their minimum length with the inputs quiet, on RTL and on the final netlists
      - no X or Z
@@ -289,6 +294,38 @@ and the same is done with the fills swapped. A flop at position ``p`` (1 at
 unload cycle ``L - p``, and the other stays at its fill level up to cycle ``L``.
 The bench infers ``p`` from the first cycle and passes when every chain shows
 this pattern and the inferred position equals the forced one.
+
+``sim-capture-netlist`` checks a capture on each level's routed netlist against
+one clock edge of the 1.1 RTL. The chains are traced as above, and the trace
+also writes the map from each chain position to its flop and the RTL register
+bit that the flop's instance name carries (``--map``). At the tile the map is
+compared with the stitching's own order file, ``build/lane_tile/scan_order.tcl``.
+Each pattern loads a state into every chain, holds values at the data inputs
+(``test_mode`` 1, ``mbist_mode`` 0, resets released, the functional clocks
+low), lowers ``scan_en`` a quarter period after the last shift edge, gives one
+``scan_clk`` edge, raises ``scan_en`` and unloads every chain while the next
+pattern loads. The RTL bench deposits the same state into the RTL registers by
+hierarchical reference, drives the same inputs, gives one clock edge and writes
+every register. ``scripts/checks/scan_capture.py`` compares each unloaded bit
+with the RTL's, inverted where the chain inverts.
+
+The patterns come from 8,192 random candidates a level. Half of them load each
+register whole as zeros, ones, a small value, a sparse or a dense word, so that
+address decodes and comparisons with constants are reached. The RTL bench
+screens every candidate and keeps the first 128 and each later one that gives
+some register bit a value it has not captured before. Only the kept patterns
+run on the netlist. Sources outside the chains are treated as the
+specification's section "Capture" gives them. The SRAM read data at the
+capture edge is taken from the netlist run and forced on the RTL's SRAM
+outputs, and a bit whose cone holds an unknown SRAM output is masked and
+counted. The reset synchronizers must read 1 at every capture edge. The run
+fails on a mismatch, on an unknown bit in the netlist where the RTL is known,
+on an unknown in the RTL with no SRAM behind it, on a short or unreadable file,
+and when no bit is compared. It prints the masked bits by cause and each flop
+that captured one value only, with the cause found in its cone.
+``sim-capture-fault`` runs the tile's patterns on a copy of the tile netlist
+with one gate output inverted on a capture path, and passes only when that run
+fails with mismatches.
 
 ``HANDOFF_TILE_NETLIST`` and ``HANDOFF_TOP_NETLIST`` select other netlists.
 ``HANDOFF_TILE_CHAINS`` and ``HANDOFF_TOP_CHAINS`` give another table of chain
@@ -823,6 +860,24 @@ a database with the SS Liberty of every flavour, the views' parasitics and the
 ``func`` constraints, whose ``report_power`` groups give the sequential,
 combinational and clock cells (the tiles and SRAMs at the top are macros and
 left out).
+
+Checks of release 1.3
+---------------------
+
+``make scan-checks`` runs ``make checks`` on the inputs of the two 1.3
+sign-off runs (``build/signoff/lane_tile_scan`` and
+``build/signoff/bert_top_scan``), which hold the 1.2 layouts, into
+``build/checks_scan``, with flat timing in ``capture`` as well as ``func``,
+``bist`` and ``shift``. In ``capture`` the flat run also reports the worst
+setup and hold from ``scan_en`` to every scan flop and clock-gate test
+enable of both levels, and the worst paths from the top's registers on the
+``apb_clk`` tree to those on the ``core_clk`` tree and back, found by tracing
+each register's clock pin through buffers, inverters and clock gates to its
+root mux. The tile-model check stays in the modes of 1.2, because the tile's
+views carry no arc on ``scan_en`` (``runs/15_release_1_3.rst``).
+``make scan-handoff-sims`` runs the BIST, scan shift and scan capture
+simulations and the planted capture fault on the 1.3 netlists into
+``build/handoff_scan``.
 
 Results
 -------

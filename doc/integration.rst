@@ -504,3 +504,30 @@ top's SPEF and SDCs. The figures of its sign-off runs and the runs that led
 there are in ``runs/13_release_1_2.rst``; the ``make signoff`` of commit
 ff7cfb8, which built and signed off the three releases in 2 h 34 min with the
 same figures, is in ``runs/14_make_signoff_schedule.rst``.
+
+Release 1.3
+-----------
+
+Release 1.3 signs off the capture cycle of a scan test at both levels. The
+routed 1.2 databases meet the new ``capture`` mode as they are, so release
+1.3 is those layouts unchanged: every cell, pin, clock tree and wire of 1.2,
+with the same views. What it adds for integration is the capture timing and
+the constraints that describe it.
+
+In a capture cycle ``test_mode`` is 1, so ``scan_clk`` reaches every flop of
+the macro through both top trees, and ``scan_en`` is 0 at the capture edge.
+The tester must lower ``scan_en`` after the last shift edge so that it
+arrives within 40% of the ``scan_clk`` period (4 ns) from the clock's mean
+arrival, and keep every data input stable with the same budget, as in
+``shift``. Flat timing across the hierarchy meets this with at least 4.6 ns
+of setup slack and 18.9 ps of hold slack on ``scan_en`` (SS and FF), and at
+least 24.3 ps of hold on the paths between the APB and core trees, which are
+ordinary paths of one clock in this mode (``runs/15_release_1_3.rst``).
+
+The hand-off set of release 1.3 (``make views``) is in ``build/views_1.3``:
+release 1.2's files with ``lane_tile.capture.sdc`` and
+``bert_top.capture.sdc`` added, written from the capture constraints on the
+routed databases as for the other modes. The tile's Liberty views stay those
+of ``func``, so they carry no arc on ``scan_en``. A top that times the tile
+by them does not see ``scan_en`` into the tile in ``capture``, and the flat
+run covers those paths.

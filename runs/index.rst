@@ -361,3 +361,43 @@ sign-off runs. Area is the standard-cell area of the level.
      - 0
      - 2,916
      - ``14_make_signoff_schedule.rst``
+   * - ``capture`` mode timed on the routed 1.2 layouts (``signoff run --only`` timing checks, flat timing)
+     - both
+     - sign-off timing checks, no repair needed
+     - tile +5,477.7, top +929.7 (``capture``, SS)
+     - 0
+     - tile +6.2, top +11.4, flat +6.2 (``capture``, FF)
+     - 0
+     -
+     -
+     - ``15_release_1_3.rst``
+   * - ``lane_tile_scan``, whole run on the 1.2 tile
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +41.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,101
+     - ``15_release_1_3.rst``
+   * - ``make signoff`` of f04536d, all four releases (eight configurations, figures of 1.0 to 1.2 unchanged), 3 h 31 min
+     - both
+     - sign-off, SIGNOFF PASS
+     - +42.4, +108.9, +41.1, +104.5, +41.5, +104.6, +41.5, +104.6
+     - 0
+     - +5.9, +8.6, +6.1, +8.6, +6.2, +11.2, +6.2, +11.2
+     - 0
+     - 0
+     -
+     - ``15_release_1_3.rst``
+   * - ``signoff run --release`` on the 1.3 layouts of f04536d
+     - tile
+     - release bars, SIGNOFF PASS
+     - +41.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,101
+     - ``15_release_1_3.rst``

@@ -35,6 +35,24 @@ bert_top_eco,synth_cells,13395
 bert_top_eco,throughput_gbps,272.051
 bert_top_eco,timed_endpoints,31163
 bert_top_eco,wire_length_um,249586
+bert_top_scan,bench_cycles,8820
+bert_top_scan,bench_ui_per_cycle,256
+bert_top_scan,bench_window_end_ns,5954.9
+bert_top_scan,bench_window_start_ns,5709.9
+bert_top_scan,cell_area_um2,2915.5
+bert_top_scan,core_area_um2,76460.8
+bert_top_scan,die_area_um2,77998.8
+bert_top_scan,excepted_endpoints,380
+bert_top_scan,exceptions,18
+bert_top_scan,hold_slack_ns,0.011178
+bert_top_scan,max_delays_ns,0.941
+bert_top_scan,period_ns,0.941
+bert_top_scan,power_mw,116.464
+bert_top_scan,setup_slack_ns,0.104561
+bert_top_scan,synth_cells,13395
+bert_top_scan,throughput_gbps,272.051
+bert_top_scan,timed_endpoints,45622
+bert_top_scan,wire_length_um,249586
 bert_top_vt,bench_cycles,8820
 bert_top_vt,bench_ui_per_cycle,256
 bert_top_vt,bench_window_end_ns,5954.9
@@ -83,6 +101,21 @@ lane_tile_eco,setup_slack_ns,0.04107
 lane_tile_eco,synth_cells,18142
 lane_tile_eco,timed_endpoints,14134
 lane_tile_eco,wire_length_um,129567
+lane_tile_scan,bench_cycles,1781
+lane_tile_scan,bench_ui_per_cycle,32
+lane_tile_scan,cell_area_um2,3100.68
+lane_tile_scan,core_area_um2,4627.76
+lane_tile_scan,die_area_um2,4934.53
+lane_tile_scan,excepted_endpoints,0
+lane_tile_scan,exceptions,2
+lane_tile_scan,hold_slack_ns,0.006162
+lane_tile_scan,lane_throughput_gbps,34.0064
+lane_tile_scan,period_ns,0.941
+lane_tile_scan,power_mw,10.54
+lane_tile_scan,setup_slack_ns,0.041483
+lane_tile_scan,synth_cells,18142
+lane_tile_scan,timed_endpoints,24706
+lane_tile_scan,wire_length_um,129567
 lane_tile_vt,bench_cycles,1781
 lane_tile_vt,bench_ui_per_cycle,32
 lane_tile_vt,cell_area_um2,3100.68

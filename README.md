@@ -19,22 +19,25 @@ edge.
 
 ## Targets and results
 
-The figures are those of release 1.2, the newest, from the `make signoff` of
-commit ff7cfb8 in a fresh clone with an empty build folder
-(`runs/14_make_signoff_schedule.rst`), which gave SIGNOFF PASS for all six
-configurations of the three releases; every figure equals that of the
-`make signoff` of e13825f (`runs/13_release_1_2.rst`), whose record holds the
-detail. The commits after ff7cfb8 change documents and records, and the
-order of the `ci` target's jobs (bebdbf5), which `make signoff` does not run. The
-sign-off figures of every configuration are in `runs/signoff.csv`, which
-those runs wrote. Release 1.0's own figures are in `runs/08_final_signoff.rst`
+The figures are those of release 1.3, the newest, from the `make signoff` of
+commit f04536d in a fresh clone with an empty build folder
+(`runs/15_release_1_3.rst`), which gave SIGNOFF PASS for all eight
+configurations of the four releases. Release 1.3 is the routed 1.2 layouts
+unchanged with the `capture` mode signed off, so its other figures are
+release 1.2's, which equal those of the `make signoff` of e13825f
+(`runs/13_release_1_2.rst`). The commits after f04536d change documents and
+records only. The sign-off figures of every configuration are in
+`runs/signoff.csv`, which those runs wrote. Release 1.0's own figures are in `runs/08_final_signoff.rst`
 and release 1.1's in `runs/12_release_1_1_signoff.rst`. The SRAM model is
 typical-only and derated by 10%, so figures that rest on it are estimates.
 
-| target | specification | release 1.2 | source |
+| target | specification | release 1.3 (layouts of 1.2) | source |
 |---|---|---|---|
-| core clock | 941 ps (1.0625 GHz), setup 28 ps and hold 8 ps of uncertainty, 5% OCV | tile: setup +41.5 ps, hold +6.2 ps; top: setup +104.6 ps, hold +11.2 ps; every mode at SS, TT and FF | sign-off `slack` of `lane_tile_vt` and `bert_top_vt` |
-| margins kept against 1.1 | tile setup at least +40 ps (SS), hold +5.9 ps (FF); top +100 and +8.0 ps; flat +35 and +5.9 ps | as above; flat setup +38.7 ps, hold +6.2 ps | sign-off `goals`, `make check-flat-timing` in `make vt-checks` |
+| core clock | 941 ps (1.0625 GHz), setup 28 ps and hold 8 ps of uncertainty, 5% OCV | tile: setup +41.5 ps, hold +6.2 ps; top: setup +104.6 ps, hold +11.2 ps; every mode at SS, TT and FF | sign-off `slack` of `lane_tile_scan` and `bert_top_scan` |
+| capture | setup and hold met at SS, TT and FF at both levels and flat, the domain crossings and `scan_en` included | tile +5,477.7 / +6.2 ps, top +929.7 / +11.4 ps (setup at SS / hold at FF, the top's setup on the reset ports' 941 ps bound); flat +6.2 ps hold; APB to core tree +24.3 ps hold, core to APB +140.2 ps; `scan_en` to every scan flop and clock gate +4,606.6 ps setup (SS), +18.9 ps hold (FF) | sign-off `slack` in `capture`, `make check-flat-timing` in `make scan-checks` |
+| scan capture simulation | every scan flop captures 0 and 1 where its logic allows; the unloaded bits equal the RTL's | tile 128 patterns, 445,440 bits, 3,479 of 3,480 flops both values; top 160 patterns, 5,082,304 bits, 19,776 masked behind unknown SRAM reads, 31,877 of 31,888 flops both values; the rest fixed while resets are released; a planted inverted gate fails | `make sim-capture-netlist`, `make sim-capture-fault` in `make scan-handoff-sims` |
+| frozen against 1.2 | ports, placement, pins, pin order, outline, clock tree, every layer; no cell added, removed or moved, no net rerouted | 0, 0, 0, 0 and no cell resized at both levels | sign-off `frozen`, `goals` of the 1.3 configurations |
+| margins kept against 1.1 | tile setup at least +40 ps (SS), hold +5.9 ps (FF); top +100 and +8.0 ps; flat +35 and +5.9 ps | as above, in every mode, `capture` included; flat setup +38.7 ps, hold +6.2 ps | sign-off `goals`, `make check-flat-timing` in `make vt-checks` and `make scan-checks` |
 | leakage | tile at least 30% below 1.1 at TT and at SS 100 C; the top's own cells lower | tile 0.01547 mW at TT (1.1: 0.02937, -47.3%), 0.1179 mW at SS (-38.1%); top's own cells 3.71 uW at TT (1.1: 5.62 uW), 0.0394 mW at SS (-21.3%) | sign-off `power`, `make vt-leakage` |
 | virus power and drop | not above 1.1's | tile 10.54 mW (1.1: 10.63), drop 0.220%; top 116.46 mW (1.1: 117.2), drop 1.300% (1.1: 1.303%); at 1.25 times, 1.41% in the tiles and 1.62% at SRAM 1 (1.1: 1.42% and 1.63%) | sign-off `power`, `ir`, `make check-ir-combined` |
 | frozen against 1.1 | no cell added, removed or moved, no net rerouted, no metal changed | 0, 0, 0, 0 at both levels; 2,158 tile and 330 top cells changed flavour; abstracts and SPEF equal 1.1's but for the flavour | sign-off `frozen`, `goals`, `reports/metal.rpt` |
@@ -50,25 +53,29 @@ typical-only and derated by 10%, so figures that rest on it are estimates.
 | cells | about 23,000 a tile, 12,000 at the top | tile 18,142 synthesized, 20,714 placed; top 13,395 synthesized, 19,158 placed | sign-off `size` |
 | DRC, LVS | ASAP7: no class of error beyond a stock block's | pass at both levels | sign-off `drc`, `lvs` |
 | function | benches, coverage, mutants, equivalence | pass at both levels; mutants caught 29 of 30 at each level and 20 of 20 in control logic; the 1.2 tile netlist proved equal to the 1.1 RTL | sign-off `bench`, `coverage`, `mutants`, `equiv`, `rtl`; `make vt-equiv` |
-| scan, BIST, reset | every chain shifts; March C- at speed; no control output unknown after reset | tile 4 chains of up to 876 flops, top 16 chains of up to 2,115, each length and one stuck flop a chain found on the routed 1.2 netlists; memory BIST passes on them; no control output unknown after reset | `make vt-checks`, `make vt-handoff-sims` |
+| scan, BIST, reset | every chain shifts; March C- at speed; no control output unknown after reset | tile 4 chains of up to 876 flops, top 16 chains of up to 2,115, each length and one stuck flop a chain found on the routed 1.2 netlists; memory BIST passes on them; no control output unknown after reset | `make vt-checks`, `make vt-handoff-sims`, and again in `make scan-checks`, `make scan-handoff-sims` |
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off at both levels. The `make signoff` of
-commit ff7cfb8 from an empty build folder, in one uninterrupted call with
-nothing else running, took 2 h 34 min (17:06 to 19:40 UTC) and gave SIGNOFF
-PASS for all six configurations (`lane_tile`, `bert_top`; `lane_tile_eco`,
-`bert_top_eco`; `lane_tile_vt`, `bert_top_vt`); every own check and hand-off
-simulation passed on each release's layouts, the 1.1 top's deck passed with
-two more draws of windows, and the views of every release were written.
-`signoff run --release` then passed on both 1.2 configurations on the same
-layouts (29 and 31 checks, `record` and `lock` among them), as it had at e13825f, and the decks of the 1.2
-layouts passed with more draws of windows at e13825f (`runs/13_release_1_2.rst`).
+Releases 1.0 to 1.3 are signed off at both levels. The `make signoff` of
+commit f04536d from an empty build folder, in one call, took 3 h 31 min
+(23:20 to 02:52 UTC) and gave SIGNOFF PASS for all eight configurations
+(`lane_tile`, `bert_top`; `lane_tile_eco`, `bert_top_eco`; `lane_tile_vt`,
+`bert_top_vt`; `lane_tile_scan`, `bert_top_scan`); every own check and
+hand-off simulation passed on each release's layouts, the capture simulation
+and its planted fault on release 1.3's, the 1.1 top's deck passed with two
+more draws of windows, and the views of every release were written
+(`runs/15_release_1_3.rst`). `signoff run --release` then passed on
+`lane_tile_scan` (29 checks, `record` and `lock` among them) on the same
+layouts; its run on `bert_top_scan`, begun at 02:51, had not ended when
+this text was committed. At ff7cfb8 it passed on both 1.2 configurations,
+and the decks of the 1.2 layouts passed with more draws of windows at e13825f
+(`runs/13_release_1_2.rst`, `runs/14_make_signoff_schedule.rst`).
 No sign-off item is open, so the project has no `signoff/pending`. The
 sign-off `rtl` check leaves some of the tile's compare points to random
 cycles, and `make tile-equiv-routed`, `make eco-equiv` and `make vt-equiv`
-prove the routed netlists of the three releases equal to their RTL with every
-point compared (`doc/checks.rst`, "Equivalence of the routed tile").
+prove the routed tile netlists of releases 1.0 to 1.2 (1.3 keeps 1.2's)
+equal to their RTL with every point compared (`doc/checks.rst`, "Equivalence of the routed tile").
 
 What is open or rests on an estimate:
 
@@ -80,9 +87,17 @@ What is open or rests on an estimate:
   are not judged. The 1.0 tile and the 1.1 top also passed with two other
   draws of windows (`--seed 2` and `--seed 3`), as did the 1.2 tile, and the
   1.2 top with `--seed 2`.
-- Capture at `scan_clk` is not timed: the specification lists no capture
-  mode and sign-off does not time one, the flow repairs its hold, and no test
-  applies a capture pulse.
+- The capture simulation runs without timing, takes each SRAM's read data
+  from the netlist run (so the SRAM read is not checked on its own, and
+  19,776 top bits behind unknown reads are masked), checks the reset
+  synchronizers outside the chains only at 1, and compares no primary output.
+  Only the tile has a planted capture fault. No ATPG pattern set, stuck-at
+  coverage figure or at-speed logic test exists.
+- The tile's Liberty views are written in `func` and carry no arc on
+  `scan_en`, so the top's sign-off in `capture` does not time `scan_en` into
+  the tiles, and the tile-model check is not run in `capture` (it stopped on a
+  timer error there). Flat timing alone covers those paths
+  (`runs/15_release_1_3.rst`).
 - Release 1.1 reroutes 2,338 nets, five times the 475 whose pins changed,
   because the router moves neighbouring wires and the restore pass puts back
   only those whose 1.0 wire leaves the route clean (`runs/11_release_1_1.rst`).
@@ -124,6 +139,14 @@ levels take a higher-threshold twin of their master where slack allows, and no
 cell moves and no wire changes (`make vt`; `doc/integration.rst`, "Release
 1.2"; `build/views_1.2`). Its RTL, model and tests are release 1.1's.
 
+Release 1.3 signs off the capture cycle of a scan test: a `capture` mode at
+both levels and in flat timing, and a capture simulation on the routed
+netlists against the 1.1 RTL. The routed 1.2 layouts met it unchanged, so
+release 1.3 is those layouts, frozen whole against them
+(`signoff/lane_tile_scan.toml`, `signoff/bert_top_scan.toml`;
+`doc/integration.rst`, "Release 1.3"; `build/views_1.3`, which adds each
+level's capture SDC).
+
 ## Building
 
 The flow needs the installed tools listed in [tools/README.rst](tools/README.rst)
@@ -138,14 +161,16 @@ sign-off. `build/` is created by the flow and is never committed.
 | `make ci` | model tests of both releases, counter proofs, settling sweeps, sign-off's function checks (lock, design, bench, coverage, mutants) at both levels of both releases, the tile's flow to its routed views (which the top's flow reads) and the top's through global placement, with their checks, equivalence of the placed tile with the RTL, and `signoff run --early` on both levels |
 | `make tile`, `make tile-views` | the tile from RTL to GDS, and its LEF and Liberty (SS, TT, FF) |
 | `make top` | the top from RTL to GDS, with the tile's views and layout |
-| `make signoff` | every release from a clean checkout: release 1.0 to GDS, the 1.1 change order and the 1.2 threshold recovery, `signoff run --record` on all six configurations, the equivalence proofs, the project's own checks and hand-off simulations on each release's layouts, the top's deck on the 1.1 layout with two more draws, and the views of every release; independent levels and releases run side by side (three recipes at a time, each sign-off run on five cores; the 1.1 and 1.2 tops' runs follow their own tile's run, from the 1.0 top's database that `make top-frozen-start` exports); 2 h 34 min on this machine |
-| `make views` | the hand-off views of release 1.0 under `build/views`, of 1.1 under `build/views_1.1` and of 1.2 under `build/views_1.2` |
-| `make release` | `signoff run --release` on the six configurations |
+| `make signoff` | every release from a clean checkout: release 1.0 to GDS, the 1.1 change order, the 1.2 threshold recovery and the 1.3 capture sign-off on the 1.2 layouts, `signoff run --record` on all eight configurations, the equivalence proofs, the project's own checks and hand-off simulations on each release's layouts (the capture simulation on 1.3's), the top's deck on the 1.1 layout with two more draws, and the views of every release; independent levels and releases run side by side (three recipes at a time, each sign-off run on five cores; each later top's run follows its own tile's run, from the earlier top's database that a run of the `placement` check alone exports); 3 h 31 min on this machine |
+| `make views` | the hand-off views of release 1.0 under `build/views`, of 1.1 under `build/views_1.1`, of 1.2 under `build/views_1.2` and of 1.3 under `build/views_1.3` |
+| `make release` | `signoff run --release` on the eight configurations |
 | `make eco-src`, `make eco` | the patched sources under `build/eco/src`, and the 1.1 tile from the routed 1.0 tile |
 | `make eco-views`, `make eco-top`, `make eco-equiv` | the 1.1 tile's views and carved abstract, the 1.0 top with the 1.1 tile merged, and the proof of the 1.1 netlist against the patched RTL |
 | `make eco-checks`, `make eco-handoff-sims` | the own checks (with the clearance of the change from the top's routes) and hand-off simulations on the 1.1 layouts |
 | `make vt`, `make vt-views`, `make vt-equiv` | the 1.2 tile and top from the routed 1.1 databases, the 1.2 tile's views with their comparison against 1.1's, and the proof of the 1.2 tile netlist against the 1.1 RTL |
 | `make vt-checks`, `make vt-handoff-sims` | the own checks (with the pair, leakage and metal comparisons and their planted faults) and hand-off simulations on the 1.2 layouts |
+| `make scan-checks`, `make scan-handoff-sims` | the own checks with flat timing in `capture`, and the hand-off simulations with the capture simulation and its planted fault, on the 1.3 sign-off runs |
+| `make sim-capture-netlist`, `make sim-capture-fault` | the scan capture on the routed netlists of both levels against the 1.1 RTL, and on a tile with one inverted gate output, which must fail |
 | `make vt-kept` | the tile's SLVT cells left in 1.2, by the endpoint of the worst path through them |
 | `make model-test-eco` | the patched model's tests, and its cases generated again |
 | `make tile-equiv-routed`, `make tile-equiv-fault` | the routed 1.0 tile netlist proved equal to its RTL, and the same with one inverted counter bit, which must fail |
@@ -160,7 +185,9 @@ CI (`bash .ci/run`) passed on commit bebdbf5 from a clean clone with an empty
 HOME in 19.7 minutes (1,181 s) with nothing else running on the machine; it
 took 23.8 minutes on commit 9cb30bc, before the `ci` target started its
 longest chains (the top's function checks of both releases, and the tile's
-flow that the top's placement needs) first.
+flow that the top's placement needs) first. CI was not run again after the release 1.3
+commits, which leave the `ci` target as it was but change the Makefile's
+include order and add make files.
 
 ## Layout of the repository
 
@@ -170,7 +197,7 @@ flow that the top's placement needs) first.
 | `tb/` | testbenches of both levels, the SRAM model with fault injection, the settling synchronizer model, the counter proofs (`tb/formal`) and the benches of the own checks |
 | `eco/` | the release 1.1 change as patches on the frozen RTL, model, cases and testbenches, and the registers whose cones it changes; locked, like `rtl/` and `tb/` |
 | `model/`, `tests/cases/` | the word-level reference model and the cases it generates, and the planted faults of the counter proofs |
-| `constraints/` | SDC of each level by mode (`func`, `bist`, `shift`) and the flow's own |
+| `constraints/` | SDC of each level by mode (`func`, `bist`, `shift`, `capture`) and the flow's own |
 | `flow/`, `scripts/flow/` | the stage scripts and settings of each level, and their Python helpers |
 | `signoff/` | sign-off configurations and locked limits |
 | `scripts/checks/` | the project's own checks |
