@@ -286,6 +286,8 @@ Release bars
 ::
 
     SIGNOFF PASS lane_tile_scan: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bert_top_scan: 31 passed; not applicable: antenna, rebuilt, faults
 
-The release run of ``bert_top_scan`` began at 02:51 on the same layouts and
-had not ended when this record was committed.
+The tile's ran from 01:31 to 01:55 on four cores, beside the ``make signoff``
+call, and the top's from 02:51 to 03:31 on eight, after it. ``record`` passed
+in both against the rows that the call had written.

@@ -401,3 +401,13 @@ sign-off runs. Area is the standard-cell area of the level.
      - 0
      - 3,101
      - ``15_release_1_3.rst``
+   * - ``signoff run --release`` on the 1.3 layouts of f04536d
+     - top
+     - release bars, SIGNOFF PASS
+     - +104.6
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 2,916
+     - ``15_release_1_3.rst``

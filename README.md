@@ -66,9 +66,8 @@ hand-off simulation passed on each release's layouts, the capture simulation
 and its planted fault on release 1.3's, the 1.1 top's deck passed with two
 more draws of windows, and the views of every release were written
 (`runs/15_release_1_3.rst`). `signoff run --release` then passed on
-`lane_tile_scan` (29 checks, `record` and `lock` among them) on the same
-layouts; its run on `bert_top_scan`, begun at 02:51, had not ended when
-this text was committed. At ff7cfb8 it passed on both 1.2 configurations,
+both 1.3 configurations on the same layouts (29 and 31 checks, `record` and
+`lock` among them). At ff7cfb8 it passed on both 1.2 configurations,
 and the decks of the 1.2 layouts passed with more draws of windows at e13825f
 (`runs/13_release_1_2.rst`, `runs/14_make_signoff_schedule.rst`).
 No sign-off item is open, so the project has no `signoff/pending`. The
