@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 12000
 
 [limits]
 # static drop at virus power: 3% at 1.25x is 2.4% at 1x, 1.9% of it in the top's grid

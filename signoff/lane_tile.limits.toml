@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 46000
+cells = 23000
 
 [limits]
 # static drop at virus power: 3% at 1.25x is 2.4% at 1x, 0.5% of it inside the tile

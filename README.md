@@ -50,7 +50,7 @@ typical-only and derated by 10%, so figures that rest on it are estimates.
 | tile outline | about 1:1.6 at 62% starting utilization; die at most 4,935 um2 | core 53.73 x 86.13 um, die 55.89 x 88.29 um (4,934.5 um2), 67.6% routed | sign-off `goals`, `make check-layout-tile` |
 | top floorplan | tiles in one row, channels at most 10 um, SRAMs and APB north; die at most 78,000 um2 | one row at R0, 9.77 um empty channels, die 530.50 x 147.03 um (77,999 um2), bumps 50 um in a checkerboard | sign-off `goals`, `make check-layout-top` |
 | routing layers | tile M1 to M6, top to M7, M8 and M9 mesh | met | sign-off `routing` |
-| cells | about 23,000 a tile, 12,000 at the top | tile 18,142 synthesized, 20,714 placed; top 13,395 synthesized, 19,158 placed | sign-off `size` |
+| cells | about 23,000 a tile, 12,000 at the top; the synthesized netlist at most 34,500 and 18,000 (1.5 times) | tile 18,142 synthesized, 20,714 placed; top 13,395 synthesized, 19,158 placed | sign-off `size` |
 | DRC, LVS | ASAP7: no class of error beyond a stock block's | pass at both levels | sign-off `drc`, `lvs` |
 | function | benches, coverage, mutants, equivalence | pass at both levels; mutants caught 29 of 30 at each level and 20 of 20 in control logic; the 1.2 tile netlist proved equal to the 1.1 RTL | sign-off `bench`, `coverage`, `mutants`, `equiv`, `rtl`; `make vt-equiv` |
 | scan, BIST, reset | every chain shifts; March C- at speed; no control output unknown after reset | tile 4 chains of up to 876 flops, top 16 chains of up to 2,115, each length and one stuck flop a chain found on the routed 1.2 netlists; memory BIST passes on them; no control output unknown after reset | `make vt-checks`, `make vt-handoff-sims`, and again in `make scan-checks`, `make scan-handoff-sims` |
