@@ -206,9 +206,10 @@ testbenches name them, with the tile's runs marked "tile" and the top's "top".
        empty window, with examples, and the first word that uses a
        ``CTLE_LIMIT`` write is given. The specification names 0x03 as the one
        difference at reset. The integration notes place the new flops in a
-       scan chain and on a leaf of the ``core_clk`` tree. Still open from that
-       review: the reset values of ``PA`` and ``IC``, what a ``CTLE_CODE``
-       write does to them, and the steps with ``ADAPT_CTRL[4]`` at 0.
+       scan chain and on a leaf of the ``core_clk`` tree. Interface,
+       "Adaptation", gives the reset values of ``PA`` and ``IC``, that a
+       ``CTLE_CODE`` write leaves them, and that they and the code hold with
+       ``ADAPT_CTRL[4]`` at 0. No case turns CTLE adaptation off between words.
      - tile ``test=ctle_window`` (window edges with ``PA`` and ``IC``
        cleared, codes outside the window, ``code_min`` above ``code_max``),
        ``test=ctle_timing`` (a write in the cycle of a step and of a word),

@@ -75,11 +75,11 @@ load, the APB pins with the same driver and 10 fF.
      - north
      - static after a run, from ``core_clk`` registers
 
-Tile ``n`` of the row spans x = 7 + 67 n to 64 + 67 n um, and its 197 south
-pins (192 ADC bits, ``adc_valid`` and 4 CTLE bits) lie within that span. Hold
-at the ADC, CTLE and APB pins is timed with minimum input and output delays of
-0 against the macro's mean clock arrival, and the chip's paths must respect
-them.
+Tile ``n`` of the row spans x = 7.344 + 65.664 n to 63.234 + 65.664 n um, and
+its 197 south pins (192 ADC bits, ``adc_valid`` and 4 CTLE bits) lie within
+that span. Hold at the ADC, CTLE and APB pins is timed with minimum input and
+output delays of 0 against the macro's mean clock arrival, and the chip's paths
+must respect them.
 
 ``mbist_done`` and ``mbist_fail`` change only at the end of a BIST run and stay
 until the next run or a reset. They can be sampled by another clock once

@@ -27,7 +27,9 @@ Ports
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, registered by the top
+     - synchronous reset, active low, registered by the top. The state is
+       cleared from the second edge at which ``rst_n`` is low, and the inputs
+       of the first cycle with ``rst_n`` high are taken.
    * - ``adc_data``
      - in
      - 192
@@ -47,7 +49,8 @@ Ports
    * - ``reg_rdata``
      - out
      - 32
-     - read data, valid two cycles after a read request, held until the next read
+     - the value held in the cycle after the read request, valid two cycles
+       after it, held until the next read, 0 after reset
    * - ``snap_capture``
      - in
      - 1
@@ -55,7 +58,7 @@ Ports
    * - ``snap_record``
      - out
      - 44
-     - the captured record, valid two cycles after ``snap_capture``, held until the next capture
+     - the captured record, valid two cycles after ``snap_capture``, held until the next capture, 0 after reset
    * - ``snap_event``
      - out
      - 1
@@ -176,9 +179,11 @@ The accumulators and their updates:
 
 ``mu_tap`` and ``mu_level`` are 4-bit fields, and values above 10 act as 10.
 After ``PA`` is updated, the interval count ``IC`` (words since the last CTLE
-step, saturating at 65535) is incremented, and if ``IC >= ctle_interval`` and
-``PA >= ctle_threshold`` the code steps up, or if ``PA <= -ctle_threshold`` it
-steps down. A step clears ``PA`` and ``IC``. A threshold of 0 acts as 1.
+step, saturating at 65535) is incremented, and if ``IC >= ctle_interval``, the
+code steps up when ``PA >= ctle_threshold`` and down when
+``PA <= -ctle_threshold``. A step clears ``PA`` and ``IC``. A threshold of 0
+acts as 1. ``PA`` and ``IC`` are 0 after reset. With ``ADAPT_CTRL[4]`` at 0,
+``PA``, ``IC`` and the code hold.
 
 ``CTLE_LIMIT`` sets a window for the code. A step up changes the code only
 while it is below ``code_max``, and a step down only while it is above
@@ -199,18 +204,19 @@ code above ``code_min`` can then step down to ``code_min``, a code below
 to 10, and codes 0 to 5 can step up to 6. With ``code_min`` equal to
 ``code_max`` every code moves toward that value and then holds.
 
-The update of word ``n`` is made in cycle ``t[n+5] + 1`` and uses the window
-held in that cycle. A ``CTLE_LIMIT`` write presented in cycle ``w`` therefore
-applies to every word with ``t[n+5] >= w + 1``.
+The update of word ``n`` is made in cycle ``t[n+5] + 1`` and uses the
+``ADAPT_CTRL``, ``MU``, ``CTLE_CFG`` and ``CTLE_LIMIT`` values held in that
+cycle. A write of one of them presented in cycle ``w`` therefore applies to
+every word with ``t[n+5] >= w + 1``.
 
 A register write to ``TAP1`` to ``TAP3`` sets ``H[k]`` to the written value
 times 1024, a write to ``LEVEL`` sets ``LA`` to the value times 1024, and a write
-to ``CTLE_CODE`` sets the code. A write wins over the update of the same cycle.
-The adaptation state of a word after a write depends on the cycle of the write
-against the words in the pipeline, so a test that follows the model writes
-these registers while no words arrive. A ``CTLE_LIMIT`` write can be made while
-words arrive, because the rule above gives the first word that uses the new
-window.
+to ``CTLE_CODE`` sets the code and does not change ``PA`` or ``IC``. A write
+wins over the update of the same cycle. The adaptation state of a word after a
+write depends on the cycle of the write against the words in the pipeline, so a
+test that follows the model writes these registers while no words arrive. A
+write of ``ADAPT_CTRL``, ``MU``, ``CTLE_CFG`` or ``CTLE_LIMIT`` can be made while
+words arrive, because the rule above gives the first word that uses it.
 
 PRBS checker
 ~~~~~~~~~~~~
@@ -260,7 +266,8 @@ for word ``n`` are:
 Loss of lock: the window counts locked words and their errors. After each
 locked word the window's error sum is compared with ``lol_threshold``. If it is
 greater, lock is lost and the state returns to hunt. Otherwise, when the window
-has counted ``lol_window + 1`` words, both counts are cleared.
+has counted ``lol_window + 1`` words, both counts are cleared. The window is
+empty when the checker enters locked.
 
 The pattern class of an error bit at UI ``i`` is
 ``4 (p[i-2] xor inv) + 2 (p[i-1] xor inv) + (p[i] xor inv)``, the expected
@@ -270,9 +277,12 @@ counter.
 ``snap_event`` pulses for one cycle when the checker enters locked with a
 sequence or inversion other than those of its last lock (the first lock after
 reset counts as a change), and when ``CHK_CTRL.poly`` is written with a new
-value.
+value. The pulse comes in the first cycle in which ``err_locked`` shows the
+lock, or two cycles after the ``CHK_CTRL`` write is presented.
 
-A write of ``CMD.resync`` returns the checker to hunt.
+A write of ``CMD.resync`` returns the checker to hunt. A resync wins over a word
+that the checker takes in the same cycle, and that word is neither checked nor
+hunted.
 
 Counters
 ~~~~~~~~
@@ -307,8 +317,9 @@ Counters
 
 ``CMD.capture`` copies every counter to its shadow register in one cycle, and
 the counter registers read the shadows, so that a wide count is read
-consistently. ``CMD.clear`` clears the counters (not the shadows). A capture
-and a clear in one write capture first.
+consistently. ``CMD.clear`` clears the counters, ``snap_errors`` included (not
+the shadows), and the count of the edge at which the clear takes effect is
+lost. A capture and a clear in one write capture first.
 
 ``ui_count`` counts a word when it is accepted. The other counters count a word
 when the checker finishes it, in the cycle ``t[n+5] + 2`` (below), so they lag
@@ -328,7 +339,7 @@ Snapshot record
    * - ``[6:0]``
      - ``h[1]``
    * - ``[13:7]``
-     - ``h[2]``
+     - ``h[2]``, 0 when ``NUM_TAPS`` is 1
    * - ``[20:14]``
      - ``h[3]``, 0 when ``NUM_TAPS`` is below 3
    * - ``[27:21]``
@@ -505,7 +516,9 @@ An access to a core-domain register or to snapshot memory completes with
 ``apb_pslverr`` high, reads 0 and has no effect when the core domain is in
 reset at its start or enters reset before it has carried the access out. An
 access that completes without ``apb_pslverr`` has taken effect exactly once.
-Accesses to unlisted addresses complete normally, read 0 and have no effect.
+Accesses outside the ranges of the address map complete normally, read 0 and
+have no effect. An unlisted address inside a range reads 0, has no effect, and
+completes as the registers of that range do.
 
 Resets
 ~~~~~~
@@ -569,7 +582,7 @@ Address map
    * - 0x1000 to 0x10FF
      - memory BIST registers
    * - 0x8000 to 0x9FFF
-     - snapshot memory, read only
+     - snapshot memory, read only. A write has no effect.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -646,7 +659,13 @@ an entry when it is issued, so an issued capture is never lost. An event that
 finds no free entry sets the pending bit, and the pending capture is issued in
 the first cycle in which an entry is free. An event that finds the pending bit
 already set is merged into it and counted in ``SNAP_MERGED``. Events of several
-lanes in one cycle are one event.
+lanes and an expiry of the timer in one cycle are one event.
+
+A lane's ``snap_event`` issues a capture in the next cycle, or in the first
+cycle with a free entry. A capture's timestamp is the tick count in the cycle
+in which it is issued, and each record holds its lane's state two cycles later.
+With ``TICK_DIV`` at 0 the count is 0 in the first cycle in which the core
+domain is out of reset.
 
 SRAM ``m`` holds the records of lanes ``2m`` and ``2m+1``. An entry is written as
 two records into each SRAM, lane ``2m`` first, each at that SRAM's write
@@ -721,17 +740,17 @@ leaves the stored point unchanged.
      - ``BIST_CMD``
      - wo
      -
-     - ``[0]`` new run, ``[1]`` repeat run. Ignored while a run is busy or outside ``bist`` mode.
+     - ``[0]`` new run, ``[1]`` repeat run. With both bits set a new run starts. Ignored while a run is busy or outside ``bist`` mode.
    * - 0x1004
      - ``BIST_STATUS``
      - ro
      - 0
-     - ``[0]`` busy, ``[1]`` done, ``[2]`` fail, ``[3]`` log full, ``[7:4]`` entries logged, ``[15:8]`` run count
+     - ``[0]`` busy, ``[1]`` done, ``[2]`` fail, ``[3]`` log full, ``[7:4]`` entries logged, ``[15:8]`` run count, 1 after a new run, 1 more for each repeat run, up to 255
    * - 0x1008
      - ``BIST_BG``
      - rw
      - 0
-     - ``[31:0]`` data background
+     - ``[31:0]`` data background. A write during a run also changes the expected data of reads still in the pipeline, so it is made while no run is busy.
    * - 0x100C
      - ``BIST_POINT``
      - ro

@@ -594,12 +594,12 @@ port-register window of sign-off (5% of the period or 30 ps in ASAP7).
 Top placement
 ~~~~~~~~~~~~~
 
-The tiles stand in one row, all in orientation R0, with channels of 10 um that
-hold no cells. A south strip of 6 um holds the port buffers of ``adc_*`` and
-``ctle_code`` under each tile. The north strip holds the four SRAMs and the top
-units between them, with ``apb_slave`` at the centre. SRAM ``m`` is centred
-over the channel between tiles ``2m`` and ``2m+1``, in orientation R0, with
-its wrapper on its west side, where its pins are.
+The tiles stand in one row, all in orientation R0, with channels that hold no
+cells. A south strip holds the port buffers of ``adc_*`` and ``ctle_code``
+under each tile. The north strip holds the four SRAMs and the top units between
+them, with ``apb_slave`` at the centre. SRAM ``m`` is centred over the channel
+between tiles ``2m`` and ``2m+1``. SRAMs 0 and 1 are placed in orientation MY
+and SRAMs 2 and 3 in R0, so that their pins face the die centre.
 
 .. list-table::
    :header-rows: 1
@@ -607,21 +607,21 @@ its wrapper on its west side, where its pins are.
    * - item
      - position or size
    * - die
-     - 540 x 150 um
+     - 530.50 x 147.03 um
    * - edge margin, west and east
-     - 7 um
+     - 7.344 and 7.614 um
    * - tile ``n``
-     - origin at x = 7 + 67 n um, y = 6 um
+     - origin at x = 7.344 + 65.664 n um, y = 7.007 um
    * - tile row
-     - 8 x 57 um and 7 channels of 10 um, 526 um
+     - 8 x 55.89 um and 7 channels of 9.774 um, 515.54 um
    * - south strip
-     - y = 0 to 6 um
+     - rows from y = 1.08 to 6.75 um
    * - north strip
-     - y = 102 to 146 um, above a 5 um gap over the tiles
+     - rows from y = 96.39 to 145.80 um, above a 1.09 um gap over the tiles
    * - SRAM ``m`` (16.72 x 42 um)
-     - centred at x = 69 + 134 m um
+     - centred at x = 67.976 + 131.328 m um, y = 103.68 to 145.68 um
    * - ``apb_slave``
-     - centred at x = 270 um
+     - region of 40 x 20 um centred at x = 265.25 um, y = 125.95 to 145.95 um
 
 Top clocks
 ~~~~~~~~~~

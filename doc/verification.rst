@@ -235,16 +235,7 @@ tile's testbench. None of these survivors was worked on.
 Open points
 -----------
 
-The specification still leaves open the reset values of ``PA`` and ``IC``,
-what a ``CTLE_CODE`` write does to them, and what happens with
-``ADAPT_CTRL[4]`` at 0. The model takes ``PA`` and ``IC`` as 0 after reset,
-leaves them alone on a ``CTLE_CODE`` write, and keeps the code, ``PA`` and
-``IC`` unchanged while CTLE adaptation is off. The cases ``ctle_outside`` and
-``ctle_crossed`` write ``CTLE_CODE`` while ``PA`` and ``IC`` are not 0, and the
-RTL agrees with the model there, so the first two points are tested as the
-model reads them. No case turns CTLE adaptation off
-between words. These points should be stated in Interface, section
-"Adaptation".
+No case turns CTLE adaptation off between words.
 
 A write of ``CTLE_LIMIT`` after a stream has stopped reaches the last five
 words already accepted, because their updates wait for the words that follow.

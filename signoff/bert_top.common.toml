@@ -183,4 +183,4 @@ sources.VSS = [
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement, with lockup latches between clock trees; the APB-domain segment heads chain 7 ahead of the tile's chain input"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement, with lockup latches between clock trees; in chain 7 the APB-domain segment follows the tile's two chains behind a lockup latch, and a second latch leads from it into the chain's core flops"

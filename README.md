@@ -100,11 +100,9 @@ What is open or rests on an estimate:
 - Release 1.1 reroutes 2,338 nets, five times the 475 whose pins changed,
   because the router moves neighbouring wires and the restore pass puts back
   only those whose 1.0 wire leaves the route clean (`runs/11_release_1_1.rst`).
-- Release 1.1 leaves three points of the specification open: the reset values
-  of `PA` and `IC`, what a `CTLE_CODE` write does to them, and the steps with
-  `ADAPT_CTRL[4]` at 0 (the model's reading of the first two is tested, the
-  third is not). The top's bench cannot time a register write to a core
-  cycle, so such writes are tested at the tile only.
+- No case turns CTLE adaptation off between words. The top's bench cannot
+  time a register write to a core cycle, so such writes are tested at the
+  tile only.
 - Release 1.2 keeps no synchronizer flop at its flavour by rule (all are RVT
   and none changed), its later sessions do not time the modes before them
   again (sign-off does), and its restore passes read at most 1,000 paths
