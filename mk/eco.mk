@@ -85,7 +85,7 @@ ECO_ENV = FLOW_LEVEL=$(TILE) FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_SDC=$(TILE_SDC)
 	FLOW_REPORTS=$(ECO_REPORTS) FLOW_THREADS=$(LAYOUT_THREADS) PYTHON=$(PYTHON)
 
 $(ECO_KEYS)/eco.key: $(ECO_KEYS)/edits.key $(ECO_KEEPOUT) FORCE
-	@$(PYTHON) scripts/flow/stamp.py $@ $< $(ECO_KEEPOUT) flow/$(TILE)/eco.tcl flow/$(TILE)/eco_settings.tcl tools/layout/eco_restore.tcl $(FLOW_TOOL_HOOKS) $(TILE_COMMON)
+	@$(PYTHON) scripts/flow/stamp.py $@ $< $(ECO_KEEPOUT) flow/$(TILE)/eco.tcl flow/common/eco.tcl flow/$(TILE)/eco_settings.tcl tools/layout/eco_restore.tcl $(FLOW_TOOL_HOOKS) $(TILE_COMMON)
 
 $(ECO_TILE)/eco.odb: $(ECO_KEYS)/eco.key | $(ECO_EDITS)
 	$(ECO_ENV) FLOW_IN=$(ECO_START).odb FLOW_OUT=$@ ECO_EDITS=$(ECO_EDITS) ECO_KEEPOUT=$(ECO_KEEPOUT) \
