@@ -210,13 +210,18 @@ cycle. A write of one of them presented in cycle ``w`` therefore applies to
 every word with ``t[n+5] >= w + 1``.
 
 A register write to ``TAP1`` to ``TAP3`` sets ``H[k]`` to the written value
-times 1024, a write to ``LEVEL`` sets ``LA`` to the value times 1024, and a write
-to ``CTLE_CODE`` sets the code and does not change ``PA`` or ``IC``. A write
-wins over the update of the same cycle. The adaptation state of a word after a
-write depends on the cycle of the write against the words in the pipeline, so a
-test that follows the model writes these registers while no words arrive. A
-write of ``ADAPT_CTRL``, ``MU``, ``CTLE_CFG`` or ``CTLE_LIMIT`` can be made while
-words arrive, because the rule above gives the first word that uses it.
+times 1024, a write to ``LEVEL`` sets ``LA`` to the value times 1024, and a
+write to ``CTLE_CODE`` sets the code and does not change ``PA`` or ``IC``. A
+write wins over the update of the same cycle. The adaptation state of a word
+after a write depends on the cycle of the write against the words in the
+pipeline, so a test that follows the model writes these registers while no
+words arrive. A ``TAP`` or ``LEVEL`` write made while no words arrive, after
+word ``m``, replaces ``A[m-5]``, so it reaches the error decisions of word
+``m-1`` and the data decisions of word ``m+2`` onward, whatever its cycle in
+the gap. One presented two or more cycles before the first word after reset
+reaches every word. A write of ``ADAPT_CTRL``, ``MU``, ``CTLE_CFG`` or
+``CTLE_LIMIT`` can be made while words arrive, because the rule above gives the
+first word that uses it.
 
 PRBS checker
 ~~~~~~~~~~~~
@@ -629,7 +634,7 @@ Global registers
      - ``SNAP_CMD``
      - wo
      -
-     - ``[0]`` clear write pointers, wrap flags and ``SNAP_MERGED``
+     - ``[0]`` clear write pointers, wrap flags and ``SNAP_MERGED``. In an SRAM into which an entry is half written, the pointer and wrap flag are cleared after the entry's second record.
    * - 0x001C
      - ``LOCK_SUMMARY``
      - ro
