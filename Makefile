@@ -5,9 +5,10 @@ SHELL := /bin/bash
 .PHONY: all signoff signoff-targets views clean FORCE
 
 include $(wildcard tools/*.mk)
-# release 1.3 takes its file lists from the releases before it, so it comes last
-include $(filter-out mk/capture.mk,$(wildcard mk/*.mk))
+# releases 1.3 and 1.4 take their file lists from the releases before them, so they come last
+include $(filter-out mk/capture.mk mk/fix.mk,$(wildcard mk/*.mk))
 include mk/capture.mk
+include mk/fix.mk
 
 all: $(ALL_TARGETS)
 

@@ -9,13 +9,14 @@ CI_OUT := build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 4
 
-.PHONY: ci ci-function-tile ci-function-top ci-function-tile-eco ci-function-top-eco ci-early-tile ci-early-top \
-	top-signoff top-frozen-start signoff-checks
+.PHONY: ci ci-function-tile ci-function-top ci-function-tile-eco ci-function-top-eco ci-function-tile-fix \
+	ci-function-top-fix ci-early-tile ci-early-top top-signoff top-frozen-start signoff-checks
 
-# the longest chains first, so that they take the first slots: the top's function checks of both
-# releases (about 20 minutes each), then the tile's flow to its views and the top's placement
-ci: ci-function-top ci-function-top-eco ci-early-top ci-function-tile ci-function-tile-eco tile-ci ci-early-tile top-ci \
-	model-test model-test-eco formal sim-settling
+# the longest chains first, so that they take the first slots: the top's function checks of the frozen
+# RTL and of the newest release's (about 20 minutes each), then the tile's flow to its views and the
+# top's placement; make signoff runs the function checks of every release
+ci: ci-function-top ci-function-top-fix ci-early-top ci-function-tile ci-function-tile-fix tile-ci ci-early-tile top-ci \
+	model-test model-test-eco model-test-fix formal sim-settling
 
 ci-function-tile:
 	$(SIGNOFF) run signoff/lane_tile.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_OUT)/function_tile
@@ -29,6 +30,13 @@ ci-function-tile-eco: eco-src
 
 ci-function-top-eco: eco-src
 	$(SIGNOFF) run signoff/bert_top_eco.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_OUT)/function_top_eco
+
+# release 1.4: the same checks on the mended RTL and the bench with the directed tests of the mends
+ci-function-tile-fix: fix-src
+	$(SIGNOFF) run signoff/lane_tile_fix.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_OUT)/function_tile_fix
+
+ci-function-top-fix: fix-src
+	$(SIGNOFF) run signoff/bert_top_fix.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_OUT)/function_top_fix
 
 ci-early-tile: tile-ci
 	$(SIGNOFF) run signoff/lane_tile.toml --early $(TILE_CI_DEF) --out $(CI_OUT)/early_tile
@@ -68,3 +76,5 @@ release: top-frozen-start scan-tile-frozen-start scan-top-frozen-start
 	$(SIGNOFF) run signoff/bert_top_vt.toml --release -j 8 --out $(RELEASE_OUT)/bert_top_vt
 	$(SIGNOFF) run signoff/lane_tile_scan.toml --release -j 8 --out $(RELEASE_OUT)/lane_tile_scan
 	$(SIGNOFF) run signoff/bert_top_scan.toml --release -j 8 --out $(RELEASE_OUT)/bert_top_scan
+	$(SIGNOFF) run signoff/lane_tile_fix.toml --release -j 8 --out $(RELEASE_OUT)/lane_tile_fix
+	$(SIGNOFF) run signoff/bert_top_fix.toml --release -j 8 --out $(RELEASE_OUT)/bert_top_fix

@@ -72,7 +72,7 @@ output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# the 1.2 top as sign-off exports it (make top-frozen-start-1.2, a run of the placement check alone)
+# the 1.2 top as sign-off exports it (make scan-top-frozen-start, a run of the placement check alone)
 [frozen]
 start = "build/signoff/bert_top_vt_start/layout/final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
