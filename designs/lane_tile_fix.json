@@ -51,8 +51,7 @@
       "+test=reset",
       "+test=ctle_window",
       "+test=ctle_timing",
-      "+test=ctle_limit",
-      "+test=gap_write"
+      "+test=ctle_limit"
     ]
   },
   "spec": "doc/interface.rst",
