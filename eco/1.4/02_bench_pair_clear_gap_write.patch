@@ -1,6 +1,15 @@
 diff -ruN a/tb/bert_top_tb.sv b/tb/bert_top_tb.sv
---- a/tb/bert_top_tb.sv	2026-12-26 13:14:43.074689672 +0000
-+++ b/tb/bert_top_tb.sv	2026-12-26 13:14:43.082814273 +0000
+--- a/tb/bert_top_tb.sv
++++ b/tb/bert_top_tb.sv
+@@ -3,7 +3,7 @@
+ module bert_top_tb;
+ 
+   // the bench runs from the project's root, and the cases of this release are in the patched copy
+-  localparam string CASES = "build/eco/src/tests/cases/";
++  localparam string CASES = "build/fix/src/tests/cases/";
+ 
+   localparam int SNAP_CTRL = 'h0000;
+   localparam int SNAP_INTERVAL = 'h0004;
 @@ -1213,6 +1213,66 @@
      apb_write(SNAP_CTRL, 0);
    endtask
@@ -77,8 +86,17 @@ diff -ruN a/tb/bert_top_tb.sv b/tb/bert_top_tb.sv
      endcase
      apb_cycles(4);
 diff -ruN a/tb/lane_tile_tb.sv b/tb/lane_tile_tb.sv
---- a/tb/lane_tile_tb.sv	2026-12-26 13:14:43.074790081 +0000
-+++ b/tb/lane_tile_tb.sv	2026-12-26 13:14:43.082727430 +0000
+--- a/tb/lane_tile_tb.sv
++++ b/tb/lane_tile_tb.sv
+@@ -3,7 +3,7 @@
+ module lane_tile_tb;
+ 
+   // the bench runs from the project's root, and the cases of this release are in the patched copy
+-  localparam string CASES = "build/eco/src/tests/cases/lane/";
++  localparam string CASES = "build/fix/src/tests/cases/lane/";
+ 
+   localparam int ADAPT_CTRL = 'h00;
+   localparam int MU = 'h01;
 @@ -42,6 +42,7 @@
    logic [5:0] next_addr = '0;
    logic [31:0] next_wdata = '0;
