@@ -180,10 +180,12 @@ FIX_TOP_REPORTS := $(FIX_TOP)/reports
 FIX_TOP_NETLIST := $(FIX_TOP)/synth/bert_top.v
 
 # the tile is a black box here, so the 1.3 tile's timing view serves, and the top need not wait for the tile
-$(FIX_TOP_KEYS)/synth.key: $(FIX_SRC)/applied FORCE
+# keys name the keys of the stages that they read, since in a clean build those stages' files do
+# not exist yet when the keys are written
+$(FIX_TOP_KEYS)/synth.key: $(FIX_SRC)/applied $(VT_KEYS)/views.key FORCE
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/flow/stamp.py $@ $$(find $(FIX_SRC)/rtl/top $(FIX_SRC)/rtl/lib -type f | sort) $(FIX_SRC)/rtl/bert_top.f \
-		tools/synth/bert_top.tcl $(TOP_SDC_SOURCES) $(VT_VIEWS)/lane_tile_ss.lib $(TOP_SRAM_LIB)
+		tools/synth/bert_top.tcl $(TOP_SDC_SOURCES) $(VT_KEYS)/views.key $(TOP_SRAM_LIB)
 
 $(FIX_TOP_NETLIST): $(FIX_TOP_KEYS)/synth.key | $(FIX_DIR)/bert_top.f $(VT_VIEWS)/lane_tile_ss.lib
 	@mkdir -p $(FIX_TOP_LOGS) $(FIX_TOP_REPORTS) $(@D)
@@ -197,8 +199,8 @@ $(FIX_TOP_NETLIST): SYNTHESIS_THREADS = $(TOP_THREADS)
 
 FIX_TOP_LEFS = $(ECO_LEFS) --lef $(VT_VIEWS)/lane_tile.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-$(FIX_TOP_KEYS)/edits.key: $(FIX_TOP_KEYS)/synth.key FORCE
-	@$(PYTHON) scripts/flow/stamp.py $@ $(filter-out FORCE,$^) $(VT_TOP)/final.v scripts/flow/eco_patch.py eco/1.4/bert_top.registers
+$(FIX_TOP_KEYS)/edits.key: $(FIX_TOP_KEYS)/synth.key $(VT_TOP)/keys/flow.key FORCE
+	@$(PYTHON) scripts/flow/stamp.py $@ $(filter-out FORCE,$^) scripts/flow/eco_patch.py eco/1.4/bert_top.registers
 
 $(FIX_TOP)/edits.tcl: $(FIX_TOP_KEYS)/edits.key | $(FIX_TOP_NETLIST) $(VT_TOP)/final.v
 	$(PYTHON) scripts/flow/eco_patch.py --old $(VT_TOP)/final.v --new $(FIX_TOP_NETLIST) $(FIX_TOP_LEFS) $(ECO_LIBS) \
@@ -208,8 +210,8 @@ FIX_TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LEVEL=bert_top FLOW_SETTINGS=flo
 	FLOW_THREADS=$(TOP_THREADS) FLOW_REPORTS=$(FIX_TOP_REPORTS) FLOW_SDC=$(TOP_SDC) \
 	TILE_LEF=$(FIX_ABSTRACT) TILE_LIB_SS=$(FIX_VIEWS)/lane_tile_ss.lib TILE_LIB_FF=$(FIX_VIEWS)/lane_tile_ff.lib
 
-$(FIX_TOP_KEYS)/eco.key: $(FIX_TOP_KEYS)/edits.key $(FIX_KEYS)/views.key FORCE
-	@$(PYTHON) scripts/flow/stamp.py $@ $(filter-out FORCE,$^) $(VT_TOP)/flow.odb $(FIX_ABSTRACT) flow/bert_top/fix.tcl \
+$(FIX_TOP_KEYS)/eco.key: $(FIX_TOP_KEYS)/edits.key $(FIX_KEYS)/views.key $(TOP_DIR)/final.key FORCE
+	@$(PYTHON) scripts/flow/stamp.py $@ $(filter-out FORCE,$^) scripts/flow/abstract_carve.py flow/bert_top/fix.tcl \
 		flow/bert_top/fix_settings.tcl flow/common/eco.tcl tools/layout/eco_restore.tcl $(TOP_FLOW_SOURCES)
 
 $(FIX_TOP)/eco.odb: $(FIX_TOP_KEYS)/eco.key | $(FIX_TOP)/edits.tcl $(FIX_VIEW_FILES) $(FIX_ABSTRACT)
