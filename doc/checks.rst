@@ -879,6 +879,21 @@ views carry no arc on ``scan_en`` (``runs/15_release_1_3.rst``).
 simulations and the planted capture fault on the 1.3 netlists into
 ``build/handoff_scan``.
 
+Checks of release 1.4
+---------------------
+
+``make fix-checks`` runs ``make checks`` on the inputs of the two 1.4
+sign-off runs (``build/signoff/lane_tile_fix`` and
+``build/signoff/bert_top_fix``) into ``build/checks_fix``, with flat timing
+in the four modes as for release 1.3, and the tile's clearance check of
+release 1.1 on the 1.4 tile against the 1.4 top (``make fix-clearance``, and
+``make fix-clearance-fault`` with one of the top's shapes drawn into the tile,
+which must fail). ``make fix-handoff-sims`` runs the BIST, scan shift and scan
+capture simulations and the planted capture fault on the 1.4 netlists into
+``build/handoff_fix``, with the mended RTL as the capture reference.
+``make fix-equiv`` proves the routed 1.4 tile netlist equal to the mended RTL
+with every compare point, as ``make vt-equiv`` does for release 1.2.
+
 Results
 -------
 

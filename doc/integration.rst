@@ -531,3 +531,69 @@ routed databases as for the other modes. The tile's Liberty views stay those
 of ``func``, so they carry no arc on ``scan_en``. A top that times the tile
 by them does not see ``scan_en`` into the tile in ``capture``, and the flat
 run covers those paths.
+
+Release 1.4
+-----------
+
+Release 1.4 mends two faults of the delivered RTL. A ``SNAP_CMD`` clear that
+met an entry half written into an SRAM split the entry's pair of records, so
+that every later pair held lane ``2m`` at an odd record. A ``TAP`` or
+``LEVEL`` write in a gap between words reloaded the slicers' threshold copies
+while words in the pipeline still had to use them, so the outcome depended on
+the write's cycle in the gap. The rules that the mended design keeps are in
+Interface, the ``SNAP_CMD`` row and section "Adaptation". Nothing else of the
+interface changes: ports, pins, pin order, outline and the abstract's size
+and pins are release 1.3's.
+
+The change is made as the change order of release 1.1 was, on the routed 1.3
+databases of both levels, so that releases 1.0 to 1.3 stay buildable as
+signed off. The RTL, bench, model and case changes are patches in
+``eco/1.4``, which ``make fix-src`` applies after the 1.1 patches to a copy
+under ``build/fix/src``, and ``eco/1.4/lane_tile.registers`` and
+``eco/1.4/bert_top.registers`` list the registers whose next state the change
+alters. ``make fix`` takes the changed registers' input cones into the routed
+tile and top (``flow/common/eco.tcl``), holds every other cell in place,
+routes the nets whose pins changed, and puts back the wires of the nets that
+the route moved where the result stays clean. The top takes the 1.4 tile's
+views and abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - tile
+     - top
+   * - registers with a changed input cone
+     - 1 (``u_lms_adapt.refresh``)
+     - 36 (``write_pointer`` and ``wrap`` of ``u_snap_ctrl``)
+   * - new registers
+     - none
+     - 4 (``clear_waiting[3:0]``)
+   * - patch from the netlists
+     - 1 gate on 3 nets of the 1.3 netlist
+     - 95 cone cells, 4 inverters and 4 flops, on 92 nets of the 1.3 netlist
+   * - cells added, removed, resized, moved (sign-off ``frozen``)
+     - 1, 1, 0, 0
+     - 138 (the patch, 19 setup and 16 hold buffers), 82, 0, 0
+   * - nets routed again (sign-off ``frozen``)
+     - 9
+     - 347
+   * - setup, hold at sign-off
+     - +41.5 ps (SS), +6.2 ps (FF), as in 1.3
+     - +104.8 ps (SS), +11.1 ps (FF), against +104.6 and +11.2 ps in 1.3
+
+The four new flops are scan flops (``SDFHx1``). They take their clock from
+the leaf nets of the ``core_clk`` tree that clock their neighbours in
+``snap_ctrl``, and join the top's scan chain between
+``u_snap_ctrl.access_sram[3]`` and ``u_snap_ctrl.access_sram[2]``, so that
+chain grows by four flops. Their reset loads slowed the reset tree's root net
+into ``err_aggregate``, which the change order's repair buffers off (19 setup
+and 16 hold buffers), and the top's setup margin is that of release 1.3.
+
+The hand-off set of release 1.4 (``make views``) is in ``build/views_1.4``:
+the 1.4 tile's carved LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and an
+SDC for each of ``func``, ``shift`` and ``capture``, and the 1.4 top's
+database, DEF, netlist, GDS, SPEF and an SDC for each of ``func``, ``bist``,
+``shift`` and ``capture``. The top's parasitics and constraints are written
+from its 1.4 layout, since its wires changed. The runs are recorded in
+``runs/16_release_1_4.rst``.

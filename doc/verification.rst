@@ -250,3 +250,53 @@ tested at the tile only.
 The patched testbenches name ``build/eco/src/tests/cases/``. When the patches
 are folded into the tree at a later release, the path must return to
 ``tests/cases/``.
+
+Release 1.4
+-----------
+
+Release 1.4 mends the split of a snapshot pair by a ``SNAP_CMD`` clear and the
+dependence of a ``TAP`` or ``LEVEL`` write on its cycle in a gap (Interface,
+the ``SNAP_CMD`` row and section "Adaptation"). The bench and model changes
+are ``eco/1.4/02_bench_pair_clear_gap_write.patch`` and
+``eco/1.4/03_model_gap_write.patch``, applied after the 1.1 patches and the
+RTL mend by ``make fix-src``. Both benches read their cases from
+``build/fix/src/tests/cases/``.
+
+The model takes a ``TAP`` or ``LEVEL`` write in a cycle without a word once
+six words have been accepted: the write replaces ``A[m-5]`` after word ``m``,
+and the model forms word ``m-1``'s correlations and the states after it
+again. A case can ask for the snapshot record of each word (``s`` lines),
+which the tile's bench then compares with ``snap_record`` with
+``snap_capture`` held high. The cases ``gap_level`` (``LEVEL`` = 40) and
+``gap_tap`` (``TAP1`` = 19) play a PRBS7 stream through a channel of main
+cursor 14 and first post-cursor 5 without noise, words 0 to 29, a gap and
+words 30 to 41. The other cases regenerate byte for byte, and the model's
+unit tests pass, 31 of 31.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - checks
+   * - tile ``+test=gap_write``, also run by ``+test=gaps``
+     - both cases with the write in every cycle of gaps of 1, 3 and 6 cycles
+       (20 plays), every word's errors, lock, code and snapshot record and the
+       final register reads against the model
+   * - top ``+test=snap_clear``
+     - timer captures at ``SNAP_INTERVAL`` 2 and 3 with a clear 0 to 15 APB
+       cycles after the start, then every ``SNAP_WPTR`` even at rest, and
+       pairs 0, 1 and the last of each SRAM in lane order with one stamp a
+       pair and one interval between captures
+
+On the release 1.1 RTL every gap-write placement but the last cycle of the gap
+fails (the ``LEVEL`` case first differs in ``snap_record``, h[1] 0b against
+0a, the ``TAP1`` case in the error count, 7 against 0), and 17 of the 32
+clears fail, exactly those that met an entry's first record. On the mended
+RTL both tests and the whole regression of both levels pass, in two and four
+states.
+
+``snap_clear`` gives the lanes no words, since captures do not need them. A
+clear between a pair's two writes with the second write held off by a
+snapshot read cannot be reached from one APB master and is not tested. The
+top's whole bench now runs about 42 s in two states, near the 40 s that
+sign-off advises.

@@ -411,3 +411,94 @@ sign-off runs. Area is the standard-cell area of the level.
      - 0
      - 2,916
      - ``15_release_1_3.rst``
+   * - change order of release 1.4 on the 1.3 tile, repair aiming at 30 ps
+       (the 1.1 settings)
+     - tile
+     - change-order stage
+     - +28.0 (its repair's extraction)
+     - 0
+     - +6.5
+     -
+     - 0
+     -
+     - ``16_release_1_4.rst``
+   * - the same, repair of misses only, sign-off layout checks
+     - tile
+     - sign-off without function checks
+     - +41.5
+     - 0
+     - +6.2
+     - 0
+     -
+     - 3,101
+     - ``16_release_1_4.rst``
+   * - change order of release 1.4 on the 1.3 top, limits repaired
+     - top
+     - change-order stage
+     - +6.4 (its repair's extraction)
+     - 0
+     - +10.6
+     -
+     - 0
+     -
+     - ``16_release_1_4.rst``
+   * - the same, limits left alone, setup aim 0, sign-off layout checks
+     - top
+     - sign-off without function checks
+     - +77.3
+     - 0
+     - +8.2
+     - 0
+     -
+     - 2,918
+     - ``16_release_1_4.rst``
+   * - the same, setup aim 80 ps
+     - top
+     - sign-off ``frozen``, ``slack``
+     - +104.8
+     - 0
+     - +11.1
+     -
+     -
+     - 2,921
+     - ``16_release_1_4.rst``
+   * - ``signoff run`` of release 1.4 on the layouts of 92a389c
+     - tile
+     - SIGNOFF PASS
+     - +41.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,101
+     - ``16_release_1_4.rst``
+   * - ``signoff run`` of release 1.4 on the layouts of 92a389c
+     - top
+     - SIGNOFF PASS
+     - +104.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 2,921
+     - ``16_release_1_4.rst``
+   * - ``signoff run --release`` of release 1.4 on the same layouts
+     - tile
+     - release bars, SIGNOFF PASS
+     - +41.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,101
+     - ``16_release_1_4.rst``
+   * - ``signoff run --release`` of release 1.4 on the same layouts
+     - top
+     - release bars, SIGNOFF PASS
+     - +104.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 2,921
+     - ``16_release_1_4.rst``

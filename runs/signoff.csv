@@ -35,6 +35,24 @@ bert_top_eco,synth_cells,13395
 bert_top_eco,throughput_gbps,272.051
 bert_top_eco,timed_endpoints,31163
 bert_top_eco,wire_length_um,249586
+bert_top_fix,bench_cycles,8820
+bert_top_fix,bench_ui_per_cycle,256
+bert_top_fix,bench_window_end_ns,5954.9
+bert_top_fix,bench_window_start_ns,5709.9
+bert_top_fix,cell_area_um2,2920.81
+bert_top_fix,core_area_um2,76460.8
+bert_top_fix,die_area_um2,77998.8
+bert_top_fix,excepted_endpoints,380
+bert_top_fix,exceptions,18
+bert_top_fix,hold_slack_ns,0.011145
+bert_top_fix,max_delays_ns,0.941
+bert_top_fix,period_ns,0.941
+bert_top_fix,power_mw,116.479
+bert_top_fix,setup_slack_ns,0.104762
+bert_top_fix,synth_cells,13859
+bert_top_fix,throughput_gbps,272.051
+bert_top_fix,timed_endpoints,45654
+bert_top_fix,wire_length_um,249897
 bert_top_scan,bench_cycles,8820
 bert_top_scan,bench_ui_per_cycle,256
 bert_top_scan,bench_window_end_ns,5954.9
@@ -101,6 +119,21 @@ lane_tile_eco,setup_slack_ns,0.04107
 lane_tile_eco,synth_cells,18142
 lane_tile_eco,timed_endpoints,14134
 lane_tile_eco,wire_length_um,129567
+lane_tile_fix,bench_cycles,1781
+lane_tile_fix,bench_ui_per_cycle,32
+lane_tile_fix,cell_area_um2,3100.68
+lane_tile_fix,core_area_um2,4627.76
+lane_tile_fix,die_area_um2,4934.53
+lane_tile_fix,excepted_endpoints,0
+lane_tile_fix,exceptions,2
+lane_tile_fix,hold_slack_ns,0.006161
+lane_tile_fix,lane_throughput_gbps,34.0064
+lane_tile_fix,period_ns,0.941
+lane_tile_fix,power_mw,10.54
+lane_tile_fix,setup_slack_ns,0.041495
+lane_tile_fix,synth_cells,17783
+lane_tile_fix,timed_endpoints,24706
+lane_tile_fix,wire_length_um,129576
 lane_tile_scan,bench_cycles,1781
 lane_tile_scan,bench_ui_per_cycle,32
 lane_tile_scan,cell_area_um2,3100.68
