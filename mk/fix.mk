@@ -282,7 +282,7 @@ FIX_CHECK_VARS = CHECK_DIR=build/checks_fix HANDOFF_DIR=build/handoff_fix CHECK_
 	CAPTURE_TILE_RTL="$(call design_files,designs/lane_tile_fix.json)" CAPTURE_TOP_RTL="$(call design_files,designs/bert_top_fix.json)" \
 	FLAT_MODES="func bist shift capture" TILE_MODEL_MODES="func bist shift"
 
-fix-checks: fix-clearance fix-clearance-fault | $(FIX_SRC)/applied
+fix-checks: fix-clearance fix-clearance-fault $(TOP_BUMPS) | $(FIX_SRC)/applied
 	$(MAKE) checks $(FIX_CHECK_VARS)
 
 fix-handoff-sims: | $(FIX_SRC)/applied
