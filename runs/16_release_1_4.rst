@@ -259,6 +259,15 @@ and SS Liberty, and both patch scripts are byte for byte those of the build
 that was signed off (md5 dff39821 for the 1.4 tile's DEF, b9f6864f for the
 top's).
 
+CI
+--
+
+``bash .ci/run`` passed on commit 62d90f2 in a clean clone with an empty
+HOME in 891 s. The ``ci`` target now runs the function checks of the frozen
+RTL and of release 1.4 (``ci-function-tile-fix``, ``ci-function-top-fix``)
+and ``make model-test-fix``; release 1.1's function checks are left to
+``make signoff``.
+
 What was not run or stays weak
 ------------------------------
 

@@ -212,13 +212,11 @@ sign-off. `build/` is created by the flow and is never committed.
 | `make ir-images` | the committed drop maps, on one scale |
 | `make cases`, `make model-test` | regenerate `tests/cases/` from the model, and test the model |
 
-CI (`bash .ci/run`) passed on commit bebdbf5 from a clean clone with an empty
-HOME in 19.7 minutes (1,181 s) with nothing else running on the machine; it
-took 23.8 minutes on commit 9cb30bc, before the `ci` target started its
-longest chains (the top's function checks of both releases, and the tile's
-flow that the top's placement needs) first. CI was not run again after the release 1.3
-commits, which leave the `ci` target as it was but change the Makefile's
-include order and add make files.
+CI (`bash .ci/run`) passed on commit 62d90f2 from a clean clone with an empty
+HOME in 14.9 minutes (891 s) with nothing else running on the machine, with
+the function checks of releases 1.0 and 1.4 and the mended model's tests; it
+took 19.7 minutes on commit bebdbf5, when it ran release 1.1's function
+checks in place of 1.4's.
 
 ## Layout of the repository
 
