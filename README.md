@@ -78,7 +78,7 @@ A `make signoff` of the current commit, which now also runs release 1.4,
 has not been run: its ten sign-off runs take about four hours, more than was
 left of the working session. In its place, `make fix` in a clean clone of
 73907dc rebuilt the layouts of every release from the committed files, and
-the routed DEFs and netlists of all five releases, the 1.4 abstract, Liberty
+the routed DEFs of all five releases and the 1.4 netlists, abstract, Liberty
 and patch scripts are byte for byte those that were signed off. The sign-off
 `rtl` check leaves some of the tile's compare points to random cycles, and
 `make tile-equiv-routed`, `make eco-equiv`, `make vt-equiv` and
