@@ -79,7 +79,11 @@ has not been run: its ten sign-off runs take about four hours, more than was
 left of the working session. In its place, `make fix` in a clean clone of
 73907dc rebuilt the layouts of every release from the committed files, and
 the routed DEFs of all five releases and the 1.4 netlists, abstract, Liberty
-and patch scripts are byte for byte those that were signed off. The sign-off
+and patch scripts are byte for byte those that were signed off. In the same
+clone, at ac737b6, `make fix-signoff-checks` (the release 1.4 part of
+`make signoff`) ran in 58 minutes with exit 0: SIGNOFF PASS for both 1.4
+configurations with the same figures, and every own check and hand-off
+simulation passing. The sign-off
 `rtl` check leaves some of the tile's compare points to random cycles, and
 `make tile-equiv-routed`, `make eco-equiv`, `make vt-equiv` and
 `make fix-equiv` prove the routed tile netlists of releases 1.0 to 1.4 (1.3
@@ -122,7 +126,8 @@ What is open or rests on an estimate:
 - The top's setup margin is +104.5 ps in 1.1, +104.6 ps in 1.2 and 1.3 and
   +104.8 ps in 1.4, against +108.9 ps in 1.0, on a tile scan output into a
   lockup latch, which has 425 ps of time borrowing left.
-- `make signoff` has not run on the commits that add release 1.4 (above).
+- `make signoff` has not run on the commits that add release 1.4; only its
+  release 1.4 part has, in a clean clone (above).
 - Release 1.4's snapshot test gives the lanes no words, and cannot hold off an
   entry's second record while a clear arrives (only a snapshot read does that,
   and one APB master cannot clear in the same cycle). The top's bench runs
