@@ -259,6 +259,13 @@ and SS Liberty, and both patch scripts are byte for byte those of the build
 that was signed off (md5 dff39821 for the 1.4 tile's DEF, b9f6864f for the
 top's).
 
+In the same clone, pulled to ac737b6, ``make fix-signoff-checks
+SIGNOFF_CORES=6 TOP_SIGNOFF_CORES=9`` ran from 15:42:04 to 16:40:08 UTC with
+exit 0: ``lane_tile_fix`` SIGNOFF PASS (28 checks), ``bert_top_fix`` SIGNOFF
+PASS (30 checks), every figure of both reports equal to the first runs' but
+the simulation time, and ``make fix-checks`` and ``make fix-handoff-sims``
+passing with the results above.
+
 CI
 --
 
@@ -273,7 +280,8 @@ What was not run or stays weak
 
 * ``make signoff`` has not run on the commits that add release 1.4. Its ten
   sign-off runs take about four hours, more than was left of the working
-  session; the clean rebuild above stands in for its layout part only.
+  session; the clean rebuild and the release 1.4 part above stand in for
+  it, and releases 1.0 to 1.3 rest on the ``make signoff`` of f04536d.
 * ``snap_clear`` gives the lanes no words, and a clear between a pair's two
   writes with the second held off by a snapshot read cannot be reached from
   one APB master. The top's bench runs about 42 s in two states.
