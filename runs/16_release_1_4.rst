@@ -266,6 +266,29 @@ PASS (30 checks), every figure of both reports equal to the first runs' but
 the simulation time, and ``make fix-checks`` and ``make fix-handoff-sims``
 passing with the results above.
 
+``make signoff``
+----------------
+
+``make signoff`` ran in a fresh clone of 0ea36e4 with an empty build folder
+from 17:02:37 to 20:22:56 UTC (3 h 20 min, three recipes at a time on the
+default cores) and ended with exit 0. It rebuilt every release from the
+committed files and gave SIGNOFF PASS for all ten configurations:
+``lane_tile`` (27 checks), ``bert_top`` (29), ``lane_tile_eco``,
+``lane_tile_vt``, ``lane_tile_scan`` and ``lane_tile_fix`` (28 each),
+``bert_top_eco``, ``bert_top_vt``, ``bert_top_scan`` and ``bert_top_fix``
+(30 each). Its ``--record`` left ``runs/signoff.csv`` unchanged, so every
+recorded figure of the ten configurations equals the committed one. The
+equivalence proofs (with the planted counter fault found by both jobs), the
+own checks and hand-off simulations of every release, the top's deck with
+two more draws on the 1.1 layout and the views of all five releases passed
+in the same run (the deck's two draws: ``drc`` alone with ``--seed 2`` and
+``--seed 3``, each passing). All 26 DEFs that the clone's layout stages wrote,
+every release's final one among them, equal those of the build that was
+signed off first, byte for byte (the 1.4 tile's md5 dff39821, the top's
+b9f6864f). The two 1.4 reports differ from the first runs' only in
+run times, the top bench's simulation time and the build folder's name in
+paths; the 1.4 synthesis and proof reports only in run time and memory.
+
 CI
 --
 
@@ -278,10 +301,6 @@ and ``make model-test-fix``; release 1.1's function checks are left to
 What was not run or stays weak
 ------------------------------
 
-* ``make signoff`` has not run on the commits that add release 1.4. Its ten
-  sign-off runs take about four hours, more than was left of the working
-  session; the clean rebuild and the release 1.4 part above stand in for
-  it, and releases 1.0 to 1.3 rest on the ``make signoff`` of f04536d.
 * ``snap_clear`` gives the lanes no words, and a clear between a pair's two
   writes with the second held off by a snapshot read cannot be reached from
   one APB master. The top's bench runs about 42 s in two states.

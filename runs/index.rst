@@ -502,3 +502,13 @@ sign-off runs. Area is the standard-cell area of the level.
      - 0
      - 2,921
      - ``16_release_1_4.rst``
+   * - ``make signoff`` of 0ea36e4, all five releases (ten configurations, recorded figures unchanged), 3 h 20 min
+     - both
+     - sign-off, SIGNOFF PASS
+     - +42.4, +108.9, +41.1, +104.5, +41.5, +104.6, +41.5, +104.6, +41.5, +104.8
+     - 0
+     - +5.9, +8.6, +6.1, +8.6, +6.2, +11.2, +6.2, +11.2, +6.2, +11.1
+     - 0
+     - 0
+     -
+     - ``16_release_1_4.rst``

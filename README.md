@@ -21,10 +21,12 @@ edge.
 
 The figures are those of release 1.4, the newest, from its sign-off runs on
 the layouts that commit 92a389c builds (`runs/16_release_1_4.rst`): SIGNOFF
-PASS for `lane_tile_fix` and `bert_top_fix`, and again with `--release`. A
-clean clone of 73907dc rebuilt every release's layouts byte for byte equal to
-those. Release 1.4 mends two faults of the RTL by change orders on the routed
-1.3 layouts, so figures that the change does not touch are release 1.3's. The
+PASS for `lane_tile_fix` and `bert_top_fix`, and again with `--release`. The
+`make signoff` of commit 0ea36e4, from an empty build folder, rebuilt the
+layouts of every release byte for byte equal to those and gave SIGNOFF PASS
+for all ten configurations with the same recorded figures. Release 1.4
+mends two faults of the RTL by change orders on the routed 1.3 layouts, so
+figures that the change does not touch are release 1.3's. The
 sign-off figures of every configuration are in `runs/signoff.csv`, which the
 sign-off runs wrote. Release 1.0's own figures are in `runs/08_final_signoff.rst`,
 release 1.1's in `runs/12_release_1_1_signoff.rst`, release 1.2's in
@@ -67,23 +69,18 @@ checks, `record` and `lock` among them). `make fix-equiv` proves the 1.4 tile
 netlist equal to the mended RTL with every point compared, and every own
 check and hand-off simulation passed on the 1.4 layouts (`make fix-checks`,
 `make fix-handoff-sims`, `runs/16_release_1_4.rst`). `lock` and `size` passed
-on all ten configurations with the restored size bars. Releases 1.0 to 1.3
-were signed off by the `make signoff` of commit f04536d from an empty build
-folder, which took 3 h 31 min and gave SIGNOFF PASS for all eight of their
-configurations, with every own check, hand-off simulation and view
-(`runs/15_release_1_3.rst`); `signoff run --release` passed on the 1.3
-configurations after it, and at ff7cfb8 on the 1.2 ones.
+on all ten configurations with the restored size bars.
 
-A `make signoff` of the current commit, which now also runs release 1.4,
-has not been run: its ten sign-off runs take about four hours, more than was
-left of the working session. In its place, `make fix` in a clean clone of
-73907dc rebuilt the layouts of every release from the committed files, and
-the routed DEFs of all five releases and the 1.4 netlists, abstract, Liberty
-and patch scripts are byte for byte those that were signed off. In the same
-clone, at ac737b6, `make fix-signoff-checks` (the release 1.4 part of
-`make signoff`) ran in 58 minutes with exit 0: SIGNOFF PASS for both 1.4
-configurations with the same figures, and every own check and hand-off
-simulation passing. The sign-off
+`make signoff` of commit 0ea36e4, in a fresh clone with an empty build
+folder, ran in 3 h 20 min with exit 0 (`runs/16_release_1_4.rst`,
+"`make signoff`"). It rebuilt releases 1.0 to 1.4 from the committed files,
+every DEF of its layout stages byte for byte equal to those signed off,
+and gave SIGNOFF PASS for all ten configurations; its `--record` left
+`runs/signoff.csv` unchanged. The equivalence proofs, every own check and
+hand-off simulation of each release, the top's deck with two more draws
+and the views of all five releases passed in the same run.
+`signoff run --release` passed on the 1.3 configurations after the
+`make signoff` of f04536d, and at ff7cfb8 on the 1.2 ones. The sign-off
 `rtl` check leaves some of the tile's compare points to random cycles, and
 `make tile-equiv-routed`, `make eco-equiv`, `make vt-equiv` and
 `make fix-equiv` prove the routed tile netlists of releases 1.0 to 1.4 (1.3
@@ -126,8 +123,6 @@ What is open or rests on an estimate:
 - The top's setup margin is +104.5 ps in 1.1, +104.6 ps in 1.2 and 1.3 and
   +104.8 ps in 1.4, against +108.9 ps in 1.0, on a tile scan output into a
   lockup latch, which has 425 ps of time borrowing left.
-- `make signoff` has not run on the commits that add release 1.4; only its
-  release 1.4 part has, in a clean clone (above).
 - Release 1.4's snapshot test gives the lanes no words, and cannot hold off an
   entry's second record while a clear arrives (only a snapshot read does that,
   and one APB master cannot clear in the same cycle). The top's bench runs
@@ -194,7 +189,7 @@ sign-off. `build/` is created by the flow and is never committed.
 | `make ci` | model tests of releases 1.0, 1.1 and 1.4, counter proofs, settling sweeps, sign-off's function checks (lock, design, bench, coverage, mutants) at both levels of releases 1.0 and 1.4, the tile's flow to its routed views (which the top's flow reads) and the top's through global placement, with their checks, equivalence of the placed tile with the RTL, and `signoff run --early` on both levels |
 | `make tile`, `make tile-views` | the tile from RTL to GDS, and its LEF and Liberty (SS, TT, FF) |
 | `make top` | the top from RTL to GDS, with the tile's views and layout |
-| `make signoff` | every release from a clean checkout: release 1.0 to GDS, the 1.1 change order, the 1.2 threshold recovery, the 1.3 capture sign-off on the 1.2 layouts and the 1.4 change orders, `signoff run --record` on all ten configurations, the equivalence proofs, the project's own checks and hand-off simulations on each release's layouts (the capture simulation on 1.3's and 1.4's), the top's deck on the 1.1 layout with two more draws, and the views of every release; independent levels and releases run side by side (three recipes at a time, each sign-off run on five cores; each later top's run follows its own tile's run, from the earlier top's database that a run of the `placement` check alone exports); 3 h 31 min on this machine for releases 1.0 to 1.3, not yet run with release 1.4 |
+| `make signoff` | every release from a clean checkout: release 1.0 to GDS, the 1.1 change order, the 1.2 threshold recovery, the 1.3 capture sign-off on the 1.2 layouts and the 1.4 change orders, `signoff run --record` on all ten configurations, the equivalence proofs, the project's own checks and hand-off simulations on each release's layouts (the capture simulation on 1.3's and 1.4's), the top's deck on the 1.1 layout with two more draws, and the views of every release; independent levels and releases run side by side (three recipes at a time, each sign-off run on five cores; each later top's run follows its own tile's run, from the earlier top's database that a run of the `placement` check alone exports); 3 h 20 min on this machine at commit 0ea36e4 |
 | `make views` | the hand-off views of release 1.0 under `build/views`, of 1.1 under `build/views_1.1`, of 1.2 under `build/views_1.2`, of 1.3 under `build/views_1.3` and of 1.4 under `build/views_1.4` |
 | `make release` | `signoff run --release` on the ten configurations |
 | `make eco-src`, `make eco` | the patched sources under `build/eco/src`, and the 1.1 tile from the routed 1.0 tile |
