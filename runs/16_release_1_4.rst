@@ -289,6 +289,11 @@ b9f6864f). The two 1.4 reports differ from the first runs' only in
 run times, the top bench's simulation time and the build folder's name in
 paths; the 1.4 synthesis and proof reports only in run time and memory.
 
+After it, in the same clone, ``signoff run --release`` passed on
+``lane_tile_fix`` (29 checks, ``record`` among them, 20:38 to 20:54 UTC on
+six cores) and on ``bert_top_fix`` (31 checks, 20:38 to 21:11 UTC on nine),
+with the figures above.
+
 CI
 --
 

@@ -512,3 +512,23 @@ sign-off runs. Area is the standard-cell area of the level.
      - 0
      -
      - ``16_release_1_4.rst``
+   * - ``signoff run --release`` of release 1.4 after the ``make signoff`` of 0ea36e4
+     - tile
+     - release bars, SIGNOFF PASS
+     - +41.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,101
+     - ``16_release_1_4.rst``
+   * - ``signoff run --release`` of release 1.4 after the ``make signoff`` of 0ea36e4
+     - top
+     - release bars, SIGNOFF PASS
+     - +104.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 2,921
+     - ``16_release_1_4.rst``

@@ -78,7 +78,8 @@ every DEF of its layout stages byte for byte equal to those signed off,
 and gave SIGNOFF PASS for all ten configurations; its `--record` left
 `runs/signoff.csv` unchanged. The equivalence proofs, every own check and
 hand-off simulation of each release, the top's deck with two more draws
-and the views of all five releases passed in the same run.
+and the views of all five releases passed in the same run, and so did
+`signoff run --release` on both 1.4 configurations after it.
 `signoff run --release` passed on the 1.3 configurations after the
 `make signoff` of f04536d, and at ff7cfb8 on the 1.2 ones. The sign-off
 `rtl` check leaves some of the tile's compare points to random cycles, and
