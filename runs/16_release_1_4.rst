@@ -301,7 +301,8 @@ CI
 HOME in 891 s. The ``ci`` target now runs the function checks of the frozen
 RTL and of release 1.4 (``ci-function-tile-fix``, ``ci-function-top-fix``)
 and ``make model-test-fix``; release 1.1's function checks are left to
-``make signoff``.
+``make signoff``. It passed again on 11c667f, after the records of the
+``make signoff`` above, in 964 s.
 
 What was not run or stays weak
 ------------------------------
