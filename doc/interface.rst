@@ -219,7 +219,9 @@ words arrive. A ``TAP`` or ``LEVEL`` write made while no words arrive, after
 word ``m``, replaces ``A[m-5]``, so it reaches the error decisions of word
 ``m-1`` and the data decisions of word ``m+2`` onward, whatever its cycle in
 the gap. One presented two or more cycles before the first word after reset
-reaches every word. A write of ``ADAPT_CTRL``, ``MU``, ``CTLE_CFG`` or
+reaches every word. One presented in the cycle before the first word reaches
+every decision but that word's data decisions, which use the taps held before
+the write. A write of ``ADAPT_CTRL``, ``MU``, ``CTLE_CFG`` or
 ``CTLE_LIMIT`` can be made while words arrive, because the rule above gives the
 first word that uses it.
 
