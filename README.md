@@ -115,7 +115,10 @@ What is open or rests on an estimate:
   only those whose 1.0 wire leaves the route clean (`runs/11_release_1_1.rst`).
 - No case turns CTLE adaptation off between words. The top's bench cannot
   time a register write to a core cycle, so such writes are tested at the
-  tile only.
+  tile only. No test writes `TAP` or `LEVEL` in the cycle before the first
+  word after reset: the lane bench leaves two idle cycles after each write.
+  The outcome that `doc/interface.rst` ("Adaptation") states for that cycle
+  was read from the RTL and seen only in a probe of the threshold copies.
 - Release 1.2 keeps no synchronizer flop at its flavour by rule (all are RVT
   and none changed), its later sessions do not time the modes before them
   again (sign-off does), and its restore passes read at most 1,000 paths
