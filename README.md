@@ -216,10 +216,11 @@ sign-off. `build/` is created by the flow and is never committed.
 | `make ir-images` | the committed drop maps, on one scale |
 | `make cases`, `make model-test` | regenerate `tests/cases/` from the model, and test the model |
 
-CI (`bash .ci/run`) passed on commit 11c667f from a clean clone with an empty
-HOME in 16.1 minutes (964 s) with nothing else running on the machine, with
-the function checks of releases 1.0 and 1.4 and the mended model's tests
-(891 s on 62d90f2); it
+CI (`bash .ci/run`) passed on commit a2b4c23 from a clean clone with an empty
+HOME in about 17 minutes (22:22:52 to 22:39:59 UTC by the clone's and the
+log's time stamps), with the function checks of releases 1.0 and 1.4 and the
+mended model's tests; on commit 11c667f it took 16.1 minutes (964 s) with
+nothing else running on the machine (891 s on 62d90f2); it
 took 19.7 minutes on commit bebdbf5, when it ran release 1.1's function
 checks in place of 1.4's.
 
